@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case.
+The plan was then fixed, and each row names the test or run that covers the
+case. Test runs are those of the top-level testbench (``tb/tsm_tb.sv``,
+selected by ``+test=``), and flow runs are recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tags run 10, 11, 0, 1 across the end of an orbit, so a segment of
+       crossing 3,563 that arrives in crossing 2 was filed 7 crossings back
+       instead of 3.
+     - serious
+     - 12-bit bunch-crossing number modulo 3,564 beside a free-running buffer
+       count. Lateness at most 11, less 4 across the orbit's end, later words
+       dropped.
+     - run ``orbit``
+   * - R2
+     - A neighbour position of 3,000 plus an offset of 2,048 wrapped to 952
+       in 12 bits and was compared at the far side of the wedge.
+     - serious
+     - Output words keep the sector's own position, ``trk_sector`` gives the
+       sector, and compares use 13 bits.
+     - run ``extremes``
+   * - R3
+     - A 0 shifted through a reset synchronizer cleared the domain in the
+       middle of a scan load.
+     - serious
+     - The synchronizer passes its reset pin straight through while
+       ``scan_mode`` is high.
+     - scan shift simulation
+   * - R4
+     - After a core reset alone, link-0 segments were decoded as packets
+       before the phase was known and overwrote the configuration.
+     - serious
+     - Nothing is taken before the first ``link_sync`` after reset.
+     - run ``resets``
+   * - R5
+     - An offset raised from 16 to 120 read crossings not written since reset
+       and later sent crossings 0 to 24 again.
+     - serious
+     - The offset is taken only at slot-0 reads, and a change empties the
+       reads until they reach crossings filed after it.
+     - run ``offsets``
+   * - R6
+     - A ``link_sync`` in mid-traffic cleared the counter but not the fill
+       counts, so the new crossing 0 dropped its words.
+     - serious
+     - A resynchronization empties every crossing and empties the reads
+       until the buffer has refilled.
+     - run ``resync``
+   * - R7
+     - The planned change for late segments filed a late word of the current
+       crossing 15 crossings back, and wrapped quality 0 to 15.
+     - serious
+     - The late flag is subtracted from the lateness and from the quality. A
+       word of quality 0 is dropped, and one of lateness 0 goes to the next
+       crossing (see S2).
+     - bench of the ``eco`` revision
+   * - R8
+     - The flop that the late-segment change adds could land on a clock leaf
+       that already has eight sinks.
+     - minor
+     - The control word has a clock gate and leaf of its own, with two sinks.
+     - ``eco`` run, frozen clock tree and fanout checks
+   * - R9
+     - At offset 16 a close and a read could meet on one address.
+     - minor
+     - Lateness is at most 11, the close comes 12 crossings after its
+       crossing, and offsets below 16 are ignored.
+     - run ``orbit`` (offset 16, lateness 11, packet with offset 15)
+   * - R10
+     - ``A_DIN`` needs up to 1.20 ns of hold at the slow corner, which the
+       early SRAM clock alone does not cover.
+     - minor
+     - One delay cell at each ``A_DIN``, ``A_ADDR`` and ``B_ADDR`` pin.
+     - hold at slow and fast in the first routed sign-off run
+   * - R11
+     - The size table left out tie cells, port buffers and hold cells.
+     - minor
+     - The table counts them, and ``WINNERS`` is set from the count projected
+       to placement.
+     - first synthesis and placed cell count in the plan's Size section
+   * - R12
+     - The readout stages filled 66% of a 100 um spine.
+     - minor
+     - The spine is 130 um, and each stage may spread into the channel mouth
+       beside it.
+     - density map and floorplan check of the first placed run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The angle's format was not given. With an unsigned compare, angles +1
+       and -1 at one position differ by 510, so neither ghost is cancelled.
+     - serious
+     - The specification takes the angle as two's complement, and both
+       compares sign-extend it to 10 bits.
+     - run ``ghosts``
+   * - S2
+     - A late-flagged word of the current crossing borrowed from its lateness
+       and was dropped, where it belongs in the next crossing. At offset 255
+       that write reaches the address being read.
+     - serious
+     - Lateness 0 less the late flag files the word under the next crossing.
+       The reads of both slots come at earlier edges than any write to them,
+       so offset 255 stays allowed.
+     - bench of the ``eco`` revision at offset 255
+   * - S3
+     - A resynchronization that shortens the current crossing loaded the next
+       crossing's words over one already in the sort pipeline, and a mixed
+       crossing was sent.
+     - serious
+     - A resynchronization discards every crossing in the pipeline, clears
+       the winners and holds ``trk_valid`` low until the first crossing
+       filed after it.
+     - run ``resync``

@@ -1,0 +1,107 @@
+module tsm_ghost_compare (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic load,
+  // the late flags travel on the bus but take no part in a ghost compare
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [4*27-1:0] segments,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [11:0] position_window,
+  input  logic [8:0] angle_window,
+  input  logic [11:0] neighbour_offset,
+  input  logic ghost_enable,
+  output logic [3:0] cancel
+);
+
+  // a negative difference is inverted, not negated, so its magnitude is one short and
+  // must stay strictly below the window; the sign bit below the compare does that
+  function automatic logic position_in_window(
+    input logic [12:0] first,
+    input logic [12:0] second,
+    input logic [11:0] window
+  );
+    logic [13:0] difference;
+    logic [12:0] magnitude;
+    difference = {1'b0, first} - {1'b0, second};
+    magnitude = difference[12:0] ^ {13{difference[13]}};
+    return {magnitude, difference[13]} <= {1'b0, window, 1'b0};
+  endfunction
+
+  function automatic logic angle_in_window(
+    input logic [8:0] first,
+    input logic [8:0] second,
+    input logic [8:0] window
+  );
+    logic [9:0] difference;
+    logic [8:0] magnitude;
+    difference = {first[8], first} - {second[8], second};
+    magnitude = difference[8:0] ^ {9{difference[9]}};
+    return {magnitude, difference[9]} <= {window, 1'b0};
+  endfunction
+
+  // segment fields, common frame
+  logic [3:0] present;
+  logic [3:0][3:0] quality;
+  logic [3:0][8:0] angle;
+  logic [3:0][12:0] position;
+
+  for (genvar k = 0; k < 4; k++) begin : g_segment
+    assign present[k] = segments[27*k+26];
+    assign quality[k] = segments[27*k+21 +: 4];
+    assign angle[k] = segments[27*k+12 +: 9];
+    if (k < 2) begin : g_home
+      assign position[k] = {1'b0, segments[27*k +: 12]};
+    end else begin : g_neighbour
+      assign position[k] = {1'b0, segments[27*k +: 12]} + {1'b0, neighbour_offset};
+    end
+  end
+
+  // pair judgements
+  // segments are numbered so that, at equal quality, the higher number loses
+  logic [3:0][3:0] loses;
+
+  for (genvar a = 0; a < 4; a++) begin : g_first
+    for (genvar b = 0; b < 4; b++) begin : g_second
+      if (a < b) begin : g_pair
+        logic close;
+        assign close = ghost_enable
+                     & present[a]
+                     & present[b]
+                     & position_in_window(position[a], position[b], position_window)
+                     & angle_in_window(angle[a], angle[b], angle_window);
+        assign loses[a][b] = close & (quality[a] < quality[b]);
+        assign loses[b][a] = close & (quality[a] >= quality[b]);
+      end else if (a == b) begin : g_self
+        assign loses[a][b] = 1'b0;
+      end
+    end
+  end
+
+  logic [3:0] cancel_next;
+
+  for (genvar k = 0; k < 4; k++) begin : g_cancel
+    assign cancel_next[k] = |loses[k];
+  end
+
+  // cancel register
+  // the gate also opens during reset, since a reset that is low from power-up
+  // has no falling edge to clear the register through a stopped clock
+  logic gated_clk;
+
+  tsm_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (load | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cancel <= '0;
+    end else begin
+      cancel <= cancel_next;
+    end
+  end
+
+endmodule
