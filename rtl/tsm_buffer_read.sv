@@ -44,24 +44,32 @@ module tsm_buffer_read (
   // edge, so no logic may sit in front of these registers.
   tsm_clock_gate u_slot0_gate (
     .clk        (clk),
-    .enable     (slot0_load),
+    .enable     (slot0_load || !rst_n),
     .test_enable(scan_en),
     .gated_clk  (slot0_clk)
   );
 
   tsm_clock_gate u_slot1_gate (
     .clk        (clk),
-    .enable     (slot1_load),
+    .enable     (slot1_load || !rst_n),
     .test_enable(scan_en),
     .gated_clk  (slot1_clk)
   );
 
-  always_ff @(posedge slot0_clk) begin
-    slot0_word <= read_data[26:0];
+  always_ff @(posedge slot0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot0_word <= '0;
+    end else begin
+      slot0_word <= read_data[26:0];
+    end
   end
 
-  always_ff @(posedge slot1_clk) begin
-    slot1_word <= read_data[26:0];
+  always_ff @(posedge slot1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot1_word <= '0;
+    end else begin
+      slot1_word <= read_data[26:0];
+    end
   end
 
   assign unused_read_data = read_data[31:27];

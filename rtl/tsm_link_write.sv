@@ -34,13 +34,11 @@ module tsm_link_write (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       captured_valid <= 1'b0;
+      captured_word <= '0;
     end else begin
       captured_valid <= link_valid;
+      captured_word <= link_word;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    captured_word <= link_word;
   end
 
   // lateness
@@ -100,8 +98,10 @@ module tsm_link_write (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (close_strobe) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_word <= '0;
+    end else if (close_strobe) begin
       write_word <= 27'd0;
     end else begin
       write_word <= {1'b1, captured_word[31], quality, captured_word[20:0]};

@@ -2,6 +2,7 @@ module tsm_oot_compare #(
   parameter int WINNERS = 4
 ) (
   input  logic clk,
+  input  logic rst_n,
   input  logic scan_en,
   input  logic load,
   input  logic [15:0] live,
@@ -98,13 +99,17 @@ module tsm_oot_compare #(
 
   tsm_clock_gate u_gate (
     .clk        (clk),
-    .enable     (load),
+    .enable     (load | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (gated_clk)
   );
 
-  always_ff @(posedge gated_clk) begin
-    drop <= drop_next;
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop <= '0;
+    end else begin
+      drop <= drop_next;
+    end
   end
 
 endmodule

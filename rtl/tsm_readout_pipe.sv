@@ -10,21 +10,18 @@ module tsm_readout_pipe (
   logic [143:0] stage1_data;
   logic         stage1_valid;
 
-  // valid
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
+      stage1_data <= '0;
       out_valid <= 1'b0;
+      out_data <= '0;
     end else begin
       stage1_valid <= in_valid;
+      stage1_data <= in_data;
       out_valid <= stage1_valid;
+      out_data <= stage1_data;
     end
-  end
-
-  // data
-  always_ff @(posedge clk) begin
-    stage1_data <= in_data;
-    out_data <= stage1_data;
   end
 
 endmodule

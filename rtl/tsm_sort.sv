@@ -28,7 +28,7 @@ module tsm_sort #(
     return i * (31 - i) / 2 + j - i - 1;
   endfunction
 
-  // gates of registers with a reset also open during reset, since a reset that
+  // the gates also open during reset, since a reset that
   // is low from power-up has no falling edge to clear them through a stopped clock
   logic in_reset;
 
@@ -75,7 +75,7 @@ module tsm_sort #(
 
   tsm_clock_gate u_input_gate (
     .clk        (clk),
-    .enable     (load),
+    .enable     (load | in_reset),
     .test_enable(scan_en),
     .gated_clk  (input_clk)
   );
@@ -101,11 +101,18 @@ module tsm_sort #(
     end
   end
 
-  always_ff @(posedge input_clk) begin
-    word <= word_next;
-    key_rank <= key_rank_next;
-    neighbour_position <= neighbour_position_next;
-    tag_held <= tag;
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+      key_rank <= '0;
+      neighbour_position <= '0;
+      tag_held <= '0;
+    end else begin
+      word <= word_next;
+      key_rank <= key_rank_next;
+      neighbour_position <= neighbour_position_next;
+      tag_held <= tag;
+    end
   end
 
   logic [15:0][12:0] position;
@@ -133,15 +140,19 @@ module tsm_sort #(
 
   tsm_clock_gate u_compare_gate (
     .clk        (clk),
-    .enable     (compare_load),
+    .enable     (compare_load | in_reset),
     .test_enable(scan_en),
     .gated_clk  (compare_clk)
   );
 
   logic [119:0] ahead;
 
-  always_ff @(posedge compare_clk) begin
-    ahead <= ahead_next;
+  always_ff @(posedge compare_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead <= '0;
+    end else begin
+      ahead <= ahead_next;
+    end
   end
 
   // out-of-time drops against the winners
@@ -156,6 +167,7 @@ module tsm_sort #(
     .WINNERS(WINNERS)
   ) u_oot_compare (
     .clk             (clk),
+    .rst_n           (rst_n),
     .scan_en         (scan_en),
     .load            (compare_load),
     .live            (live),
@@ -210,7 +222,7 @@ module tsm_sort #(
 
   tsm_clock_gate u_rank_gate (
     .clk        (clk),
-    .enable     (rank_load),
+    .enable     (rank_load | in_reset),
     .test_enable(scan_en),
     .gated_clk  (rank_clk)
   );
@@ -233,8 +245,12 @@ module tsm_sort #(
     end
   end
 
-  always_ff @(posedge rank_clk) begin
-    rank <= rank_next;
+  always_ff @(posedge rank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rank <= '0;
+    end else begin
+      rank <= rank_next;
+    end
   end
 
   // one-hot select of each output word
@@ -329,11 +345,18 @@ module tsm_sort #(
     end
   end
 
-  always_ff @(posedge output_clk) begin
-    winner_sector <= selected_sector[WINNERS-1:0];
-    winner_station <= selected_station[WINNERS-1:0];
-    winner_position <= selected_position;
-    winner_angle <= selected_angle;
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      winner_sector <= '0;
+      winner_station <= '0;
+      winner_position <= '0;
+      winner_angle <= '0;
+    end else begin
+      winner_sector <= selected_sector[WINNERS-1:0];
+      winner_station <= selected_station[WINNERS-1:0];
+      winner_position <= selected_position;
+      winner_angle <= selected_angle;
+    end
   end
 
 endmodule
