@@ -27,7 +27,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=orbit", "+test=positions", "+test=config", "+test=resets", "+test=offset", "+test=resync", "+test=pairs"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tsm_model.py",

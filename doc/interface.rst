@@ -317,7 +317,7 @@ phase 2. Bits 31:28 give the register address, and the rest the value.
    * -
      -
      - 2
-     -
+     - 0
      - ``late_enable``, reserved in the base revision, where it has no effect
    * - 1
      - offset
@@ -380,7 +380,8 @@ crossing 0, and its crossing is called *u*. A resynchronization
 * discards the crossings whose output is still due, so ``trk_valid`` is low
   from the second cycle after ``link_sync`` until crossing *u* + *O* + 3, and
   ``trk_data`` and ``trk_sector`` are 0 from phase 0 of crossing *u* + 3
-  until then,
+  until then (from the cycle after ``link_sync`` to that point their value is
+  not specified),
 * makes the reads in crossings *u* to *u* + *O* - 1 return no segments, and
   clears the winners.
 
@@ -413,7 +414,7 @@ synchronizer of their own clock. Each resets its own domain alone.
        winners are cleared and the block waits for ``link_sync``.
    * - ``ro_rst_n``
      - 2 ``ro_clk`` cycles
-     - ``ro_out_valid`` goes to 0 at once.
+     - ``ro_out_valid`` and ``ro_out_data`` go to 0 at once.
 
 After either reset is released, its inputs sampled at the first two rising
 edges of its clock are ignored. The first input taken is the one sampled at

@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(ROOT / "scripts"))
+from scan_shift_sim import CheckFailure, drivers_of, parse_netlist, source_of, write_netlist  # noqa: E402
+
+PYTHON = sys.executable
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", name) else f"\\{name} "
+
+
+def reconnect(text, instance, pin, old_net, new_net):
+    start = text.index(f" {verilog_name(instance)} (")
+    end = text.index(");", start)
+    block = text[start:end]
+    pattern = re.compile(rf"\.{pin}\(\s*{re.escape(verilog_name(old_net).strip())}\s*\)")
+    if len(pattern.findall(block)) != 1:
+        raise RuntimeError(f"pin {pin} of {instance} is not on {old_net}")
+    return text[:start] + pattern.sub(lambda _: f".{pin}({verilog_name(new_net)})", block) + text[end:]
+
+
+# the flop after the core reset synchronizer's second stage takes the first stage's output instead
+def skip_synchronizer_flop(netlist, bad):
+    instances, _ = parse_netlist(netlist)
+    stage = next(name for name in instances if name.startswith("u_core_reset.second_stage"))
+    pins = instances[stage][1]
+    following = [name for name, (_, other) in instances.items() if other.get("SCD") == pins["Q"]]
+    if len(following) != 1:
+        raise RuntimeError(f"no single scan flop follows {stage} directly")
+    text = reconnect(netlist.read_text(), following[0], "SCD", pins["Q"], pins["SCD"])
+    bad.write_text(text)
+    return f"{following[0]} shifts from {pins['SCD']}, skipping {stage}"
+
+
+# the core reset follows the synchronizer's second stage in test mode too
+def remove_reset_bypass(netlist, bad):
+    instances, aliases = parse_netlist(netlist)
+    drivers = drivers_of(instances)
+
+    def origin(net):
+        try:
+            flop, net, inverted = source_of(net, instances, aliases, drivers)
+        except CheckFailure:
+            return None
+        return None if inverted else (flop or net)
+
+    for name, (cell, pins) in instances.items():
+        if "S" not in pins or origin(pins["S"]) != "scan_mode":
+            continue
+        for data, select in (("A0", "1'b0"), ("A1", "1'b1")):
+            if data in pins and (origin(pins[data]) or "").startswith("u_core_reset.second_stage"):
+                text = netlist.read_text()
+                start = text.index(f" {verilog_name(name)} (")
+                end = text.index(");", start)
+                block = re.sub(r"\.S\([^()]*\)", lambda _: f".S({select})", text[start:end])
+                bad.write_text(text[:start] + block + text[end:])
+                return f"{cell} {name} selects the core synchronizer's second stage with scan_mode high"
+    raise RuntimeError("no multiplexer of scan_mode and the core synchronizer's second stage found")
+
+
+def expect_failure(title, command, pattern):
+    print(f"bad input: {title}")
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    output = result.stdout + result.stderr
+    print("\n".join("  " + line for line in output.splitlines()[-12:]))
+    verdict = re.search(r"^FAIL ", output, re.M)
+    if result.returncode != 0 and verdict and re.search(pattern, output, re.M):
+        print(f"seen to fail as expected: {title}")
+        return True
+    print(f"FAIL: the check did not fail as expected on: {title}")
+    return False
+
+
+def scan_shift(args):
+    build = args.out / "scan_shift"
+    build.mkdir(parents=True, exist_ok=True)
+    netlist = write_netlist(args.db.resolve(), build.resolve())
+    passed = True
+    cases = (("broken_chain.v", skip_synchronizer_flop, r"chain \d+ has \d+ flops in the netlist"),
+             ("reset_in_shift.v", remove_reset_bypass, r"bits differ from scan_in"))
+    for name, edit, pattern in cases:
+        bad = build / name
+        title = edit(netlist, bad)
+        passed &= expect_failure(title, [PYTHON, "scripts/scan_shift_sim.py", "--netlist", str(bad), "--chains",
+                                         str(args.chains), "--out", str(build / Path(name).stem)], pattern)
+    return passed
+
+
+def four_state(args):
+    copy = args.out / "four_state" / "source"
+    shutil.rmtree(copy, ignore_errors=True)
+    copy.mkdir(parents=True)
+    shutil.copy(ROOT / "design.json", copy)
+    shutil.copytree(ROOT / "rtl", copy / "rtl")
+    sort = copy / "rtl/tsm_sort.sv"
+    text = sort.read_text()
+    reset = "      trk_sector <= '0;\n"
+    if text.count(reset) != 1:
+        raise RuntimeError(f"the reset of trk_sector is not a single line in {sort}")
+    sort.write_text(text.replace(reset, ""))
+    return expect_failure("RTL copy without the reset of trk_sector",
+                          [PYTHON, "scripts/four_state_sim.py", "--root", str(copy), "--out",
+                           str(args.out / "four_state")], r"trk_sector = x")
+
+
+def clock_report(args):
+    return expect_failure("sram clock lead limited to 0.3 ns on the command line",
+                          [PYTHON, "scripts/clock_report.py", "--db", str(args.db), "--out",
+                           str(args.out / "clock_report"), "--offset-max", "0.3"], r"sram clock lead .* outside")
+
+
+def cell_count(args):
+    passed = expect_failure("ceiling lowered to 10,000 cells on the command line",
+                            [PYTHON, "scripts/cell_count.py", "--db", str(args.db), "--out",
+                             str(args.out / "cell_count"), "--ceiling", "10000"], r"over the ceiling of 10000")
+    passed &= expect_failure("database that does not exist",
+                             [PYTHON, "scripts/cell_count.py", "--db", str(args.out / "missing.odb"), "--out",
+                              str(args.out / "cell_count")], r"not found")
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="runs each of the project's own checks on a deliberately bad input")
+    parser.add_argument("check", choices=["scan-shift", "four-state", "clock-report", "cell-count"])
+    parser.add_argument("--db", type=Path, help="database for scan-shift, clock-report and cell-count")
+    parser.add_argument("--chains", type=Path, help="chain report for scan-shift")
+    parser.add_argument("--out", type=Path, required=True)
+    args = parser.parse_args()
+    if args.check != "four-state" and args.db is None:
+        parser.error(f"{args.check} needs --db")
+    if args.check == "scan-shift" and args.chains is None:
+        parser.error("scan-shift needs --chains")
+    args.out = args.out.resolve()
+    try:
+        passed = {"scan-shift": scan_shift, "four-state": four_state, "clock-report": clock_report,
+                  "cell-count": cell_count}[args.check](args)
+    except Exception as error:
+        print(f"error: {error}")
+        passed = False
+    print(f"{'PASS' if passed else 'FAIL'} {args.check} on bad inputs: "
+          f"{'every case failed as expected' if passed else 'a bad input was not caught or could not be built'}")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
