@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CORNERS = ("slow", "fast")
+GROUPS = ("core_clk", "ro_clk", "sram")
+TOOL_LINES = re.compile(r"(OpenROAD |Features included|This program is licensed|Components of this program|\[INFO )")
+
+
+# one openroad session per corner, so that no corner's views leak into the other's figures
+def corner_figures(corner, args, failures):
+    log = args.out / f"clock_{corner}.log"
+    environment = dict(os.environ, DB=str(args.db.resolve()), CORNER=corner, SDC=str(args.sdc.resolve()))
+    command = ["openroad", "-exit", "-no_init", "-threads", "4", str(ROOT / "scripts/clock_report.tcl")]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, env=environment, cwd=ROOT, timeout=900)
+    except subprocess.TimeoutExpired:
+        failures.append(f"{corner}: openroad timed out")
+        return {}
+    log.write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        failures.append(f"{corner}: openroad exited with {result.returncode}, log in {log}")
+
+    figures = {"warnings": 0}
+    for line in result.stdout.splitlines():
+        group = re.fullmatch(rf"figure {corner} (\w+) pins (\d+)(?: min (\S+) mean (\S+) max (\S+))?", line)
+        strays = re.fullmatch(rf"figure {corner} strays (\d+) ?(.*)", line)
+        offset = re.fullmatch(rf"figure {corner} sram_offset (\S+)", line)
+        usage = re.fullmatch(rf"figure {corner} utilization cells (\S+) macros (\S+) core (\S+)", line)
+        parasitics = re.fullmatch(rf"parasitics {corner} (extracted|estimated)", line)
+        if group and group.group(1) in GROUPS:
+            if group.group(2) == "0":
+                failures.append(f"{corner}: no {group.group(1)} clock pin has a clock")
+            else:
+                figures[group.group(1)] = {"pins": int(group.group(2)), "min": float(group.group(3)),
+                                           "mean": float(group.group(4)), "max": float(group.group(5))}
+        elif strays:
+            figures["strays"] = int(strays.group(1))
+            if figures["strays"]:
+                failures.append(f"{corner}: {strays.group(1)} register clock pins on no clock or on an unexpected "
+                                f"one, such as {strays.group(2)}")
+        elif offset:
+            figures["offset"] = float(offset.group(1))
+        elif usage:
+            figures["utilization"] = tuple(float(value) for value in usage.groups())
+        elif parasitics:
+            figures["parasitics"] = parasitics.group(1)
+        elif line == "clock report done":
+            figures["done"] = True
+        elif line.startswith("[WARNING"):
+            figures["warnings"] += 1
+        elif not TOOL_LINES.match(line):
+            failures.append(f"{corner}: unparsed line in {log}: {line}")
+    missing = [key for key in GROUPS + ("strays", "offset", "utilization", "parasitics", "done") if key not in figures]
+    if missing:
+        failures.append(f"{corner}: missing from the report: {' '.join(missing)}, log in {log}")
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="clock insertion, skew, sram clock lead and utilization")
+    parser.add_argument("--db", type=Path, required=True, help="database with a built clock tree")
+    parser.add_argument("--sdc", type=Path, default=ROOT / "constraints/tsm_func.sdc")
+    parser.add_argument("--out", type=Path, required=True, help="build folder of this check")
+    parser.add_argument("--offset-min", type=float, default=0.5, help="least sram lead at the slow corner, ns")
+    parser.add_argument("--offset-max", type=float, default=0.7, help="largest sram lead at the slow corner, ns")
+    args = parser.parse_args()
+
+    failures = []
+    results = {}
+    missing = [str(path) for path in (args.db, args.sdc, ROOT / "scripts/clock_report.tcl") if not path.is_file()]
+    if missing:
+        failures.append(f"not found: {' '.join(missing)}")
+    elif shutil.which("openroad") is None:
+        failures.append("tool openroad not found")
+    else:
+        args.out.mkdir(parents=True, exist_ok=True)
+        for corner in CORNERS:
+            results[corner] = corner_figures(corner, args, failures)
+
+    print(f"{'corner':<6} {'clock pins':<10} {'count':>5} {'min ns':>7} {'mean ns':>7} {'max ns':>7} "
+          f"{'skew ns':>7} {'lead ns':>7}")
+    for corner, figures in results.items():
+        for group in GROUPS:
+            if group not in figures:
+                print(f"{corner:<6} {group:<10} {'none':>5}")
+                continue
+            row = figures[group]
+            lead = f"{figures['offset']:>7.3f}" if group == "sram" and "offset" in figures else ""
+            print(f"{corner:<6} {group:<10} {row['pins']:>5} {row['min']:>7.3f} {row['mean']:>7.3f} "
+                  f"{row['max']:>7.3f} {row['max'] - row['min']:>7.3f} {lead}")
+    for corner, figures in results.items():
+        if "utilization" in figures:
+            cells, macros, core = figures["utilization"]
+            print(f"{corner}: parasitics {figures.get('parasitics', 'unknown')}, utilization "
+                  f"{100 * (cells + macros) / core:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
+                  f"core {core:.0f} um2), {figures['warnings']} tool warnings in {args.out / f'clock_{corner}.log'}")
+    print("arrivals are midway between early and late; lead is the core_clk register mean less the sram pins' mean")
+
+    offset = results.get("slow", {}).get("offset")
+    if offset is not None and not args.offset_min <= offset <= args.offset_max:
+        failures.append(f"sram clock lead {offset:.3f} ns at the slow corner, outside {args.offset_min} to "
+                        f"{args.offset_max} ns")
+
+    for failure in failures:
+        print(f"error: {failure}")
+    if failures:
+        print(f"FAIL clock report: {len(failures)} problems")
+        return 1
+    print(f"PASS clock report: sram clock {offset:.3f} ns ahead of the registers at the slow corner, within "
+          f"{args.offset_min} to {args.offset_max} ns")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,102 @@
+set corner $::env(CORNER)
+set stdcell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# one corner per session
+set corner_files {
+  slow {sg13g2_stdcell_slow_1p08V_125C.lib RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib}
+  fast {sg13g2_stdcell_fast_1p32V_m40C.lib RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib}
+}
+lassign [dict get $corner_files $corner] stdcell_lib sram_lib
+read_liberty $stdcell_lib_dir/$stdcell_lib
+read_liberty $sram_lib_dir/$sram_lib
+read_db $::env(DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# parasitics from the routing where there is some, else estimated from placement
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  puts "parasitics $corner extracted"
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  puts "parasitics $corner estimated"
+}
+
+# clock pin arrival midway between the early and the late path, as port budgets count it
+proc arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc figures {label times} {
+  if {![llength $times]} {
+    puts "figure $::corner $label pins 0"
+    return ""
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  puts [format "figure %s %s pins %d min %.4f mean %.4f max %.4f" $::corner $label [llength $times] $earliest \
+    $mean $latest]
+  return $mean
+}
+
+# register and sram clock pins
+sta::worst_slack_cmd max
+set times [dict create core_clk {} ro_clk {} sram {}]
+set strays {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock == 1"] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set clocks [get_property $pin clocks]
+  set clock [expr {[llength $clocks] == 1 ? [get_property $clocks full_name] : ""}]
+  if {$cell eq $sram_master && $clock eq "core_clk"} {
+    dict lappend times sram [arrival $pin]
+  } elseif {$cell ne $sram_master && $clock in {core_clk ro_clk}} {
+    dict lappend times $clock [arrival $pin]
+  } else {
+    lappend strays "[get_full_name $pin]:[join [lmap item $clocks {get_property $item full_name}] +]"
+  }
+}
+set core_mean [figures core_clk [dict get $times core_clk]]
+figures ro_clk [dict get $times ro_clk]
+set sram_mean [figures sram [dict get $times sram]]
+if {$core_mean ne "" && $sram_mean ne ""} {
+  puts [format "figure %s sram_offset %.4f" $corner [expr {$core_mean - $sram_mean}]]
+}
+puts "figure $corner strays [llength $strays] [lrange $strays 0 2]"
+
+# utilization over the core, fill, decap and taps left out
+set cell_area 0.0
+set macro_area 0.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set type [$master getType]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {$type ni {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts [format "figure %s utilization cells %.0f macros %.0f core %.0f" $corner $cell_area $macro_area $core_area]
+puts "clock report done"
