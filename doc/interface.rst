@@ -265,7 +265,7 @@ The winners of a crossing are its output words of rank 0 to
 window (as above, with the winner's common position taken with the current
 neighbour offset) of a winner of the crossing read just before it, of the
 same station. Quality is not compared. The drop is off while control bit
-``oot_enable`` is 0. ``WINNERS`` is 3 in this design.
+``oot_enable`` is 0. ``WINNERS`` is 2 in this design.
 
 Ranking
 ^^^^^^^

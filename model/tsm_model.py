@@ -3,7 +3,7 @@ from dataclasses import dataclass, field, replace
 ORBIT = 3564
 LINKS = 8
 OUTPUTS = 8
-WINNERS = 3
+WINNERS = 2
 MAX_LATENESS = 11
 MIN_OFFSET = 16
 

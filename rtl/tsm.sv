@@ -1,5 +1,5 @@
 module tsm #(
-  parameter int WINNERS = 3
+  parameter int WINNERS = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
