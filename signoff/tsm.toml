@@ -16,3 +16,76 @@ sdc = ["constraints/tsm_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tsm_shift.sdc"]
+
+# scan ports in both modes
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 5.0]
+load_ff = 10
+
+# functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "trk_*"
+modes = ["shift"]
+output_ns = [0.0, 4.2]
+load_ff = 10
+
+[[timing.port]]
+name = "ro_in_*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "ro_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+load_ff = 10
+
+# clocks, resets and test controls
+[[timing.port]]
+name = "*_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_mode"
+driver = "sg13g2_buf_4"
+
+# asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ro_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through a two-stage synchronizer of their own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ro_rst_n"]
+modes = ["shift"]
+reason = "in test mode each synchronizer passes its reset pin straight through, so that a shift never resets a domain; the tester holds both resets inactive while shifting"
+
+# scan chains stitched in placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL declares the scan ports and ties scan_out low; the flow replaces every register with a scan register and stitches the chains by location after global placement"
