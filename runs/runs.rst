@@ -1,0 +1,39 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slacks are
+at the slow corner in ``func`` mode. Placed runs have ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - p01
+     - 214ec42
+     - placement
+     - -0.079
+     - -1.078
+     - not timed
+     - not routed
+     - not run
+     - 466,012
+     - 34,184
+   * - p02
+     - ff57b66
+     - placement
+     - -0.087
+     - -1.132
+     - not timed
+     - not routed
+     - not run
+     - 453,381
+     - 32,761
