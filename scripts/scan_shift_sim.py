@@ -261,6 +261,8 @@ def read_simulation(log):
                 outputs[index][int(cycle)] = int(bits_out[position])
         elif line == "done":
             done = True
+        elif line.startswith("sram access port "):
+            raise CheckFailure(f"an SRAM was accessed during the shift: {line}")
         elif not re.match(r"- (Verilator:|S i m u l a t i o n|\S+:\d+: Verilog \$finish)", line):
             raise CheckFailure(f"unparsed line in {log}: {line}")
     if not done:

@@ -38,6 +38,14 @@ module scan_shift_tb;
     .scan_out    (scan_out)
   );
 
+  // a shift must never write or read an SRAM
+  bind RM_IHPSG13_2P_512x32_c2_bm_bist sram_access_monitor u_access_monitor (
+    .write_clk   (A_CLK),
+    .write_select(A_MEN),
+    .read_clk    (B_CLK),
+    .read_select (B_MEN)
+  );
+
   // shift clocks, 50 MHz each, with the readout clock offset
   always #10 core_clk = ~core_clk;
 
@@ -77,6 +85,27 @@ module scan_shift_tb;
     #40;
     $display("done");
     $finish;
+  end
+
+endmodule
+
+module sram_access_monitor (
+  input logic write_clk,
+  input logic write_select,
+  input logic read_clk,
+  input logic read_select
+);
+
+  always @(posedge write_clk) begin
+    if (write_select !== 1'b0) begin
+      $display("sram access port A %m");
+    end
+  end
+
+  always @(posedge read_clk) begin
+    if (read_select !== 1'b0) begin
+      $display("sram access port B %m");
+    end
   end
 
 endmodule

@@ -67,6 +67,20 @@ def remove_reset_bypass(netlist, bad):
     raise RuntimeError("no multiplexer of scan_mode and the core synchronizer's second stage found")
 
 
+# one SRAM's write enable is tied high, as if scan_mode did not block it
+def sram_enabled_in_shift(netlist, bad):
+    instances, _ = parse_netlist(netlist)
+    name = next(name for name, (cell, _) in instances.items() if cell.startswith("RM_IHPSG13"))
+    text = netlist.read_text()
+    start = text.index(f" {verilog_name(name)} (")
+    end = text.index(");", start)
+    block, count = re.subn(r"\.A_MEN\([^()]*\)", ".A_MEN(1'b1)", text[start:end])
+    if count != 1:
+        raise RuntimeError(f"no A_MEN pin on {name}")
+    bad.write_text(text[:start] + block + text[end:])
+    return f"{name} has A_MEN tied high"
+
+
 def expect_failure(title, command, pattern):
     print(f"bad input: {title}")
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
@@ -86,7 +100,8 @@ def scan_shift(args):
     netlist = write_netlist(args.db.resolve(), build.resolve())
     passed = True
     cases = (("broken_chain.v", skip_synchronizer_flop, r"chain \d+ has \d+ flops in the netlist"),
-             ("reset_in_shift.v", remove_reset_bypass, r"bits differ from scan_in"))
+             ("reset_in_shift.v", remove_reset_bypass, r"bits differ from scan_in"),
+             ("sram_in_shift.v", sram_enabled_in_shift, r"SRAM was accessed during the shift"))
     for name, edit, pattern in cases:
         bad = build / name
         title = edit(netlist, bad)
