@@ -9,36 +9,25 @@ module tsm_oot_compare #(
   input  logic [16*13-1:0] position,
   input  logic [16*9-1:0] angle,
   input  logic [WINNERS-1:0] winner_valid,
-  input  logic [WINNERS-1:0] winner_sector,
   input  logic [2*WINNERS-1:0] winner_station,
-  input  logic [12*WINNERS-1:0] winner_position,
-  input  logic [9*WINNERS-1:0] winner_angle,
-  input  logic [11:0] position_window,
-  input  logic [8:0] angle_window,
-  input  logic [11:0] neighbour_offset,
+  input  logic [14*WINNERS-1:0] winner_position_low,
+  input  logic [14*WINNERS-1:0] winner_position_high,
+  input  logic [11*WINNERS-1:0] winner_angle_low,
+  input  logic [11*WINNERS-1:0] winner_angle_high,
   input  logic oot_enable,
   output logic [15:0] drop
 );
 
-  // window bounds of each winner, in the common frame with the offset in force now
+  // window bounds of each winner
   logic [WINNERS-1:0][13:0] position_low;
   logic [WINNERS-1:0][13:0] position_high;
   logic [WINNERS-1:0][10:0] angle_low;
   logic [WINNERS-1:0][10:0] angle_high;
 
-  for (genvar k = 0; k < WINNERS; k++) begin : g_winner
-    logic [13:0] own;
-    logic [13:0] offset;
-    logic [10:0] centre;
-
-    assign own = {2'b00, winner_position[12*k +: 12]};
-    assign offset = winner_sector[k] ? {2'b00, neighbour_offset} : 14'd0;
-    assign position_low[k] = own + offset - {2'b00, position_window};
-    assign position_high[k] = own + offset + {2'b00, position_window};
-    assign centre = {{2{winner_angle[9*k+8]}}, winner_angle[9*k +: 9]};
-    assign angle_low[k] = centre - {2'b00, angle_window};
-    assign angle_high[k] = centre + {2'b00, angle_window};
-  end
+  assign position_low = winner_position_low;
+  assign position_high = winner_position_high;
+  assign angle_low = winner_angle_low;
+  assign angle_high = winner_angle_high;
 
   // compare units
   // a winner can drop only segments of its own station, so each winner is compared with

@@ -157,10 +157,11 @@ module tsm_sort #(
 
   // out-of-time drops against the winners
   logic [WINNERS-1:0] winner_valid;
-  logic [WINNERS-1:0] winner_sector;
   logic [2*WINNERS-1:0] winner_station;
-  logic [12*WINNERS-1:0] winner_position;
-  logic [9*WINNERS-1:0] winner_angle;
+  logic [WINNERS-1:0][13:0] winner_position_low;
+  logic [WINNERS-1:0][13:0] winner_position_high;
+  logic [WINNERS-1:0][10:0] winner_angle_low;
+  logic [WINNERS-1:0][10:0] winner_angle_high;
   logic [15:0] drop;
 
   tsm_oot_compare #(
@@ -174,13 +175,11 @@ module tsm_sort #(
     .position        (position),
     .angle           (angle),
     .winner_valid    (winner_valid),
-    .winner_sector   (winner_sector),
     .winner_station  (winner_station),
-    .winner_position (winner_position),
-    .winner_angle    (winner_angle),
-    .position_window (position_window),
-    .angle_window    (angle_window),
-    .neighbour_offset(neighbour_offset),
+    .winner_position_low (winner_position_low),
+    .winner_position_high(winner_position_high),
+    .winner_angle_low    (winner_angle_low),
+    .winner_angle_high   (winner_angle_high),
     .oot_enable      (oot_enable),
     .drop            (drop)
   );
@@ -262,8 +261,10 @@ module tsm_sort #(
   logic [7:0] selected_valid;
   logic [7:0] selected_sector;
   logic [7:0][1:0] selected_station;
-  logic [WINNERS-1:0][11:0] selected_position;
-  logic [WINNERS-1:0][8:0] selected_angle;
+  logic [WINNERS-1:0][13:0] selected_position_low;
+  logic [WINNERS-1:0][13:0] selected_position_high;
+  logic [WINNERS-1:0][10:0] selected_angle_low;
+  logic [WINNERS-1:0][10:0] selected_angle_high;
   logic [7:0][31:0] selected_data;
 
   for (genvar j = 0; j < 8; j++) begin : g_select
@@ -285,9 +286,21 @@ module tsm_sort #(
 
     assign selected_word[j] = gathered;
 
+    // window bounds of a winner, formed as it loads to keep them out of the loop's compare stage
+    // configuration registers change only at edges that end phase 0, and the compare follows this
+    // load (at the end of phase 2) by one edge, so both see the same offset and windows
     if (j < WINNERS) begin : g_winner
-      assign selected_position[j] = gathered[11:0];
-      assign selected_angle[j] = gathered[20:12];
+      logic [13:0] own;
+      logic [13:0] offset;
+      logic [10:0] centre;
+
+      assign own = {2'b00, gathered[11:0]};
+      assign offset = (|pick[j][15:8]) ? {2'b00, neighbour_offset} : 14'd0;
+      assign selected_position_low[j] = own + offset - {2'b00, position_window};
+      assign selected_position_high[j] = own + offset + {2'b00, position_window};
+      assign centre = {{2{gathered[20]}}, gathered[20:12]};
+      assign selected_angle_low[j] = centre - {2'b00, angle_window};
+      assign selected_angle_high[j] = centre + {2'b00, angle_window};
     end
 
     assign selected_valid[j] = |pick[j];
@@ -347,15 +360,17 @@ module tsm_sort #(
 
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
-      winner_sector <= '0;
       winner_station <= '0;
-      winner_position <= '0;
-      winner_angle <= '0;
+      winner_position_low <= '0;
+      winner_position_high <= '0;
+      winner_angle_low <= '0;
+      winner_angle_high <= '0;
     end else begin
-      winner_sector <= selected_sector[WINNERS-1:0];
       winner_station <= selected_station[WINNERS-1:0];
-      winner_position <= selected_position;
-      winner_angle <= selected_angle;
+      winner_position_low <= selected_position_low;
+      winner_position_high <= selected_position_high;
+      winner_angle_low <= selected_angle_low;
+      winner_angle_high <= selected_angle_high;
     end
   end
 
