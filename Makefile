@@ -41,8 +41,8 @@ endef
 define openroad_stage
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	@start=$$(date +%s); \
-	BUILD=$(BUILD) $(OPENROAD) -exit -no_init -log $(LOGS)/$(1).log $(2) > /dev/null 2>&1 \
-	  || { tail -40 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }; \
+	BUILD=$(BUILD) $(OPENROAD) -exit -no_init -log $(LOGS)/$(1).log $(2) > $(LOGS)/$(1).out 2>&1 \
+	  || { tail -40 $(LOGS)/$(1).out; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
@@ -115,4 +115,7 @@ ci-flow: $(BUILD)/3_1_global_place.odb
 early: $(BUILD)/3_1_global_place.odb
 	signoff run signoff/tsm.toml --early $(BUILD)/3_1_global_place.odb --out $(BUILD)/signoff_early
 
+SIGNOFF_CHECKS = own-checks
+
+include flow/backend.mk
 include scripts/checks.mk

@@ -1,0 +1,114 @@
+# project checks run after the sign-off command, as make targets
+SIGNOFF_CHECKS ?=
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+GDS_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+BACKEND = $(COMMON) flow/backend.tcl constraints/tsm_func.sdc
+CTS_INPUTS = $(BACKEND) flow/cts.tcl $(BUILD)/3_place.odb
+SRAM_CLOCK_INPUTS = $(BACKEND) flow/sram_clock.tcl $(BUILD)/4_1_cts.odb
+CTS_REPAIR_INPUTS = $(BACKEND) flow/cts_repair.tcl $(BUILD)/4_2_sram_clock.odb
+GLOBAL_ROUTE_INPUTS = $(BACKEND) flow/global_route.tcl $(BUILD)/4_3_cts_repair.odb
+ROUTE_INPUTS = $(BACKEND) flow/route.tcl $(BUILD)/5_1_global_route.odb
+ROUTE_EXTRACT_INPUTS = $(COMMON) flow/extract.tcl $(BUILD)/5_2_route.odb
+ECO_TIMING_INPUTS = $(BACKEND) flow/eco_timing.tcl $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef
+FINISH_INPUTS = $(BACKEND) flow/finish.tcl $(BUILD)/5_3_eco_timing.odb
+FINAL_EXTRACT_INPUTS = $(COMMON) flow/extract.tcl $(BUILD)/6_final.odb
+FINAL_REPORT_INPUTS = $(BACKEND) flow/final_report.tcl $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+GDS_INPUTS = flow/gds.py $(BUILD)/6_final.def $(GDS_LEFS) $(GDS_CELLS)
+
+.PHONY: cts sram_clock cts_repair global_route route eco_timing finish final_report gds signoff
+
+cts: $(BUILD)/4_1_cts.odb
+sram_clock: $(BUILD)/4_2_sram_clock.odb
+cts_repair: $(BUILD)/4_3_cts_repair.odb
+global_route: $(BUILD)/5_1_global_route.odb
+route: $(BUILD)/5_2_route.odb
+eco_timing: $(BUILD)/5_3_eco_timing.odb
+finish: $(BUILD)/6_final.odb
+final_report: $(BUILD)/reports/final_report.txt
+gds: $(BUILD)/6_final.gds
+
+# each hash lists the previous stage's database too, so a rerun that writes the same content stops here
+$(HASHES)/cts: $(CTS_INPUTS) FORCE
+	$(call content_hash,$(CTS_INPUTS))
+$(HASHES)/sram_clock: $(SRAM_CLOCK_INPUTS) FORCE
+	$(call content_hash,$(SRAM_CLOCK_INPUTS))
+$(HASHES)/cts_repair: $(CTS_REPAIR_INPUTS) FORCE
+	$(call content_hash,$(CTS_REPAIR_INPUTS))
+$(HASHES)/global_route: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(call content_hash,$(GLOBAL_ROUTE_INPUTS))
+$(HASHES)/route: $(ROUTE_INPUTS) FORCE
+	$(call content_hash,$(ROUTE_INPUTS))
+$(HASHES)/route_extract: $(ROUTE_EXTRACT_INPUTS) FORCE
+	$(call content_hash,$(ROUTE_EXTRACT_INPUTS))
+$(HASHES)/eco_timing: $(ECO_TIMING_INPUTS) FORCE
+	$(call content_hash,$(ECO_TIMING_INPUTS))
+$(HASHES)/finish: $(FINISH_INPUTS) FORCE
+	$(call content_hash,$(FINISH_INPUTS))
+$(HASHES)/final_extract: $(FINAL_EXTRACT_INPUTS) FORCE
+	$(call content_hash,$(FINAL_EXTRACT_INPUTS))
+$(HASHES)/final_report: $(FINAL_REPORT_INPUTS) FORCE
+	$(call content_hash,$(FINAL_REPORT_INPUTS))
+$(HASHES)/gds: $(GDS_INPUTS) FORCE
+	$(call content_hash,$(GDS_INPUTS))
+
+$(BUILD)/4_1_cts.odb: $(HASHES)/cts
+	$(call openroad_stage,4_1_cts,flow/cts.tcl)
+	@cat $(BUILD)/reports/clock_leaves.txt
+
+$(BUILD)/4_2_sram_clock.odb: $(HASHES)/sram_clock
+	$(call openroad_stage,4_2_sram_clock,flow/sram_clock.tcl)
+	@cat $(BUILD)/reports/sram_clock.txt
+
+$(BUILD)/4_3_cts_repair.odb: $(HASHES)/cts_repair
+	$(call openroad_stage,4_3_cts_repair,flow/cts_repair.tcl)
+	@grep -E "^cts_repair " $(BUILD)/reports/timing_summary.txt | tail -4
+	@cat $(BUILD)/reports/clock_tree_cts.txt
+
+$(BUILD)/5_1_global_route.odb: $(HASHES)/global_route
+	$(call openroad_stage,5_1_global_route,flow/global_route.tcl)
+	@grep -E "^global_route_antennas " $(BUILD)/reports/timing_summary.txt | tail -4
+
+$(BUILD)/5_2_route.odb: $(HASHES)/route
+	$(call openroad_stage,5_2_route,flow/route.tcl)
+	@cat $(BUILD)/reports/route_summary.txt
+
+$(BUILD)/5_2_route.spef: export DB = $(BUILD)/5_2_route.odb
+$(BUILD)/5_2_route.spef: export SPEF = $(BUILD)/5_2_route.spef
+$(BUILD)/5_2_route.spef: $(HASHES)/route_extract
+	$(call openroad_stage,5_2_route_extract,flow/extract.tcl)
+
+$(BUILD)/5_3_eco_timing.odb: $(HASHES)/eco_timing
+	$(call openroad_stage,5_3_eco_timing,flow/eco_timing.tcl)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(HASHES)/finish
+	$(call openroad_stage,6_finish,flow/finish.tcl)
+
+$(BUILD)/6_final.spef: export DB = $(BUILD)/6_final.odb
+$(BUILD)/6_final.spef: export SPEF = $(BUILD)/6_final.spef
+$(BUILD)/6_final.spef: $(HASHES)/final_extract
+	$(call openroad_stage,6_final_extract,flow/extract.tcl)
+
+$(BUILD)/reports/final_report.txt: $(HASHES)/final_report
+	$(call openroad_stage,6_report,flow/final_report.tcl)
+	@{ grep -E "^final " $(BUILD)/reports/timing_summary.txt | tail -4; cat $(BUILD)/reports/clock_tree_final.txt; } > $@
+	@cat $@
+
+$(BUILD)/6_final.gds: $(HASHES)/gds
+	@mkdir -p $(LOGS)
+	@start=$$(date +%s); \
+	$(PYTHON) flow/gds.py $(BUILD)/6_final.def $@ --top tsm --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	  --layer-map $(PLATFORM_DIR)/sg13g2.map --lef $(GDS_LEFS) --cell-gds $(GDS_CELLS) > $(LOGS)/6_gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_gds.log; exit 1; }; \
+	echo "6_gds $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+
+# every stage from the checkout to GDS, then the sign-off command and the project's own checks
+signoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_report.txt
+	@status=0; \
+	signoff run signoff/tsm.toml || status=1; \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1;) \
+	exit $$status

@@ -1,0 +1,228 @@
+set fast_libs [list $stdcell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+# signals may climb to topmetal1, the only vertical layer over the srams; clocks stay below it
+set signal_layers $min_routing_layer-$max_routing_layer
+set clock_layers Metal2-Metal5
+
+proc read_corner_views {} {
+  foreach lef [list $::tech_lef $::cell_lef $::sram_lef] {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc corner_slack {corner side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+}
+
+proc corner_tns {corner side} {
+  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]
+}
+
+# one line per corner and check, also appended to the stage's summary file
+proc report_corner_slack {stage file} {
+  set handle [open $file a]
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      set line [format "%s %s %s wns %.3f tns %.2f" $stage $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+        [corner_slack $corner $side] [corner_tns $corner $side]]
+      puts $line
+      puts $handle $line
+    }
+  }
+  close $handle
+}
+
+proc report_corner_paths {file} {
+  foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew capacitance fanout} -digits 3 >> $file
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew capacitance fanout} -digits 3 >> $file
+  }
+}
+
+# clock pins of the srams by query, as {instance pin} pairs
+proc sram_clock_pins {block} {
+  set found {}
+  foreach inst [sram_instances $block] {
+    foreach name {A_CLK B_CLK} {
+      lappend found [$inst findITerm $name]
+    }
+  }
+  return $found
+}
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+proc is_register {inst} {
+  return [expr {[$inst findITerm Q] ne "NULL"}]
+}
+# nets from the clock ports through buffers, inverters and clock gates
+proc clock_nets {roots} {
+  set found {}
+  set pending $roots
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend found $net
+    foreach iterm [clock_sinks $net] {
+      set inst [$iterm getInst]
+      if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc port_clock_nets {block} {
+  set nets {}
+  foreach port {core_clk ro_clk} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  return $nets
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# rise arrival of a clock's rising edge at a pin, midway between the early and the late path
+proc pin_arrival {pin clock corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock} [$path tag] -> path_corner path_clock]
+          && $path_corner eq $corner && $path_clock eq $clock} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    error "no arrival of $clock at $pin in corner $corner"
+  }
+  return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]]
+}
+
+proc sram_arrival {corner} {
+  set sum 0.0
+  set count 0
+  foreach inst [sram_instances [ord::get_db_block]] {
+    foreach name {A_CLK B_CLK} {
+      set sum [expr {$sum + [pin_arrival [$inst getName]/$name core_clk $corner]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+proc sram_offset {corner} {
+  return [expr {[mean_clock_arrival core_clk $corner] - [sram_arrival $corner]}]
+}
+
+# mean, earliest and latest register arrival of a clock
+proc register_arrival_figures {clock corner} {
+  set times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] eq $::sram_master} {
+      continue
+    }
+    if {[catch {pin_arrival [sta::get_full_name $pin] $clock $corner} time]} {
+      continue
+    }
+    lappend times $time
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+
+proc report_clock_tree_figures {stage file} {
+  set handle [open $file a]
+  foreach corner {slow fast} {
+    foreach clock {core_clk ro_clk} {
+      lassign [register_arrival_figures $clock $corner] mean earliest latest count
+      puts $handle [format "%s %s %s registers %d insertion_mean_ns %.3f earliest_ns %.3f latest_ns %.3f spread_ns %.3f" \
+        $stage $corner $clock $count $mean $earliest $latest [expr {$latest - $earliest}]]
+    }
+    puts $handle [format "%s %s sram_clock_mean_ns %.3f sram_offset_ns %.3f" $stage $corner [sram_arrival $corner] [sram_offset $corner]]
+  }
+  close $handle
+  report_clock_skew -setup -digits 3 >> [file rootname $file]_skew.rpt
+  report_clock_skew -hold -digits 3 >> [file rootname $file]_skew.rpt
+}
+
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+# strings of rebuffer cells that each drive only the next one, as repair_timing leaves them on side paths
+proc rebuffer_chains {block min_length} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set head 1
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]] && [single_load $input] ne ""} {
+        set head 0
+      }
+    }
+    if {!$head} {
+      continue
+    }
+    set chain [list $inst]
+    set current $inst
+    while {[set next [single_load [[$current findITerm X] getNet]]] ne "" && [string match rebuffer* [$next getName]]} {
+      lappend chain $next
+      set current $next
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend found $chain
+    }
+  }
+  return $found
+}
+
+# remove_buffers without names strips every buffer, the clock tree too, so it is only called with a list;
+# the first cell of each chain stays, since it isolates the critical net from the side loads
+proc shorten_rebuffer_chains {block min_length} {
+  set names {}
+  foreach chain [rebuffer_chains $block $min_length] {
+    foreach inst [lrange $chain 1 end] {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  puts "rebuffer cells removed from chains of $min_length or more: [llength $names]"
+  return [llength $names]
+}

@@ -1,0 +1,81 @@
+source flow/config.tcl
+source flow/common.tcl
+source flow/backend.tcl
+
+set build $::env(BUILD)
+set reports $build/reports
+file mkdir $reports
+file delete -force $reports/timing_summary.txt
+set_thread_count $thread_count
+read_corner_views
+read_db $build/3_place.odb
+read_constraints $func_sdc
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+
+# the srams get their own early branch in the next stage, so the register tree is built without them
+foreach iterm [sram_clock_pins $block] {
+  $iterm disconnect
+}
+
+# leaves of eight sinks at most, since the library's fanout limit of 8 binds the tree too
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+repair_clock_inverters
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 100 -repair_clock_nets -balance_levels
+detailed_placement
+check_placement -verbose -report_file_name $reports/cts_placement.rpt
+
+# every clock net within the fanout limit, and the control word's leaf with room for one more flop
+set control_gate ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell && [string match {*u_config*u_control_gate*} [$inst getName]]} {
+    set control_gate $inst
+  }
+}
+if {$control_gate eq ""} {
+  error "no clock gate of the configuration control word"
+}
+set control_root [[$control_gate findITerm GCLK] getNet]
+set overloaded {}
+set largest 0
+set handle [open $reports/clock_leaves.txt w]
+foreach net [clock_nets [port_clock_nets $block]] {
+  set fanout [llength [clock_sinks $net]]
+  set largest [expr {max($largest, $fanout)}]
+  if {$fanout > 8} {
+    lappend overloaded "[$net getName] $fanout"
+  }
+}
+puts $handle "control_gate [$control_gate getName]"
+foreach net [clock_nets [list $control_root]] {
+  set flops 0
+  foreach iterm [clock_sinks $net] {
+    incr flops [is_register [$iterm getInst]]
+  }
+  if {$flops} {
+    puts $handle "control_leaf [$net getName] sinks $flops"
+  }
+  if {$flops > 7} {
+    lappend overloaded "[$net getName] $flops on the control word leaf"
+  }
+}
+puts $handle "largest_clock_fanout $largest"
+puts $handle "clock_nets_over_limit [llength $overloaded]"
+close $handle
+if {[llength $overloaded]} {
+  error "clock nets over the fanout limit: $overloaded"
+}
+
+# tree figures before the srams join
+estimate_parasitics -placement
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+report_clock_latency > $reports/cts_latency.rpt
+report_clock_skew -setup > $reports/cts_skew.rpt
+
+write_db $build/4_1_cts.odb.tmp
+file rename -force $build/4_1_cts.odb.tmp $build/4_1_cts.odb

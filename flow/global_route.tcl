@@ -1,0 +1,39 @@
+source flow/config.tcl
+source flow/common.tcl
+source flow/backend.tcl
+
+set build $::env(BUILD)
+set reports $build/reports
+set summary $reports/timing_summary.txt
+set_thread_count $thread_count
+read_corner_views
+read_db $build/4_3_cts_repair.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints $func_sdc
+source $rc_script
+
+# metal2 and metal3 carry the pin escapes, so they are held back most
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -verbose
+
+estimate_parasitics -global_routing
+report_corner_slack global_route $summary
+
+# antennas on the global routes, diodes legalized in place
+set diode_cell sg13g2_antennanp
+repair_antennas $diode_cell -iterations 5 -ratio_margin 20
+check_placement -verbose -report_file_name $reports/global_route_placement.rpt
+check_antennas -report_file $reports/global_route_antennas.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_corner_slack global_route_antennas $summary
+report_corner_paths $reports/global_route_paths.rpt
+write_guides $build/route.guide
+
+write_db $build/5_1_global_route.odb.tmp
+file rename -force $build/5_1_global_route.odb.tmp $build/5_1_global_route.odb
