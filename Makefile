@@ -18,7 +18,7 @@ REPORT_INPUTS = $(COMMON) flow/report.tcl constraints/tsm_func.sdc scripts/rende
 LOGS = $(BUILD)/logs
 HASHES = $(BUILD)/hashes
 
-.PHONY: all synth floorplan pdn global_place place report ci ci-flow check-floorplan check-constraints early FORCE
+.PHONY: all synth floorplan pdn global_place place report ci ci-flow check-floorplan check-constraints early power-sources FORCE
 .DELETE_ON_ERROR:
 
 all: report
@@ -116,6 +116,14 @@ early: $(BUILD)/3_1_global_place.odb
 	signoff run signoff/tsm.toml --early $(BUILD)/3_1_global_place.odb --out $(BUILD)/signoff_early
 
 SIGNOFF_CHECKS = own-checks
+
+# feed points of the static-drop check, committed as signoff/tsm_power.toml and compared by sign-off
+$(BUILD)/tsm_power.toml: $(BUILD)/2_2_pdn.odb scripts/power_sources.tcl
+	@BUILD=$(BUILD) OUTPUT=$@ $(OPENROAD) -exit -no_init scripts/power_sources.tcl > $(LOGS)/power_sources.out 2>&1 \
+	  || { tail -20 $(LOGS)/power_sources.out; exit 1; }
+
+power-sources: $(BUILD)/tsm_power.toml
+	cp $< signoff/tsm_power.toml
 
 include flow/backend.mk
 include scripts/checks.mk

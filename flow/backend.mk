@@ -107,7 +107,7 @@ $(BUILD)/6_final.gds: $(HASHES)/gds
 	echo "6_gds $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 
 # every stage from the checkout to GDS, then the sign-off command and the project's own checks
-signoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_report.txt
+signoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_report.txt $(BUILD)/tsm_power.toml
 	@status=0; \
 	signoff run signoff/tsm.toml || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1;) \

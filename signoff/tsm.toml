@@ -1,10 +1,15 @@
-include = "signoff/tsm.limits.toml"
+include = ["signoff/tsm.limits.toml", "signoff/tsm_power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/tsm/1_synth.v"
 odb = "build/tsm/6_final.odb"
 gds = "build/tsm/6_final.gds"
+
+# the committed feed points follow the power grid that the flow builds
+[[rebuilt]]
+committed = "signoff/tsm_power.toml"
+built = "build/tsm/tsm_power.toml"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
