@@ -13,7 +13,7 @@ read_constraints $func_sdc
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set route_args [list -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+set route_args [list -output_drc $reports/route_drc.rpt \
   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
