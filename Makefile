@@ -126,4 +126,5 @@ power-sources: $(BUILD)/tsm_power.toml
 	cp $< signoff/tsm_power.toml
 
 include flow/backend.mk
+include flow/handoff.mk
 include scripts/checks.mk

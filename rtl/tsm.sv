@@ -45,6 +45,8 @@ module tsm #(
   logic [11:0]  position_window;
   logic [8:0]   angle_window;
   logic [11:0]  neighbour_offset;
+  logic [13:0]  cross_low;
+  logic [13:0]  cross_high;
   logic [63:0]  rank_table;
   logic [31:0]  captured_word [8];
   logic         captured_valid [8];
@@ -107,6 +109,8 @@ module tsm #(
     .position_window (position_window),
     .angle_window    (angle_window),
     .neighbour_offset(neighbour_offset),
+    .cross_low       (cross_low),
+    .cross_high      (cross_high),
     .rank_table      (rank_table)
   );
 
@@ -174,7 +178,8 @@ module tsm #(
       .segments        ({segments[54*(s+4)+:54], segments[54*s+:54]}),
       .position_window (position_window),
       .angle_window    (angle_window),
-      .neighbour_offset(neighbour_offset),
+      .cross_low       (cross_low),
+      .cross_high      (cross_high),
       .ghost_enable    (ghost_enable),
       .cancel          (cancel[4*s+:4])
     );

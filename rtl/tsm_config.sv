@@ -12,6 +12,8 @@ module tsm_config (
   output logic [11:0] position_window,
   output logic [8:0]  angle_window,
   output logic [11:0] neighbour_offset,
+  output logic [13:0] cross_low,
+  output logic [13:0] cross_high,
   output logic [63:0] rank_table
 );
 
@@ -118,6 +120,19 @@ module tsm_config (
       neighbour_offset <= 12'd0;
     end else begin
       neighbour_offset <= packet[11:0];
+    end
+  end
+
+  // window of a cross-sector position difference, home minus neighbour
+  // these follow the window and offset registers one cycle later; the ghost compares
+  // read them no earlier than the crossing after a packet, when both are settled
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cross_low <= -14'sd16;
+      cross_high <= 14'd16;
+    end else begin
+      cross_low <= {2'b00, neighbour_offset} - {2'b00, position_window};
+      cross_high <= {2'b00, neighbour_offset} + {2'b00, position_window};
     end
   end
 

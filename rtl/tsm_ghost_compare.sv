@@ -9,7 +9,8 @@ module tsm_ghost_compare (
   // verilator lint_on UNUSEDSIGNAL
   input  logic [11:0] position_window,
   input  logic [8:0] angle_window,
-  input  logic [11:0] neighbour_offset,
+  input  logic [13:0] cross_low,
+  input  logic [13:0] cross_high,
   input  logic ghost_enable,
   output logic [3:0] cancel
 );
@@ -40,21 +41,30 @@ module tsm_ghost_compare (
     return {magnitude, difference[9]} <= {window, 1'b0};
   endfunction
 
-  // segment fields, common frame
+  // a home segment and a neighbour one are in window when their own positions differ
+  // by the neighbour offset within the window, so no common position is formed here
+  function automatic logic cross_in_window(
+    input logic [11:0] home,
+    input logic [11:0] neighbour,
+    input logic [13:0] low,
+    input logic [13:0] high
+  );
+    logic [13:0] difference;
+    difference = {2'b00, home} - {2'b00, neighbour};
+    return ($signed(difference) >= $signed(low)) && ($signed(difference) <= $signed(high));
+  endfunction
+
+  // segment fields, own frame
   logic [3:0] present;
   logic [3:0][3:0] quality;
   logic [3:0][8:0] angle;
-  logic [3:0][12:0] position;
+  logic [3:0][11:0] position;
 
   for (genvar k = 0; k < 4; k++) begin : g_segment
     assign present[k] = segments[27*k+26];
     assign quality[k] = segments[27*k+21 +: 4];
     assign angle[k] = segments[27*k+12 +: 9];
-    if (k < 2) begin : g_home
-      assign position[k] = {1'b0, segments[27*k +: 12]};
-    end else begin : g_neighbour
-      assign position[k] = {1'b0, segments[27*k +: 12]} + {1'b0, neighbour_offset};
-    end
+    assign position[k] = segments[27*k +: 12];
   end
 
   // pair judgements
@@ -65,10 +75,18 @@ module tsm_ghost_compare (
     for (genvar b = 0; b < 4; b++) begin : g_second
       if (a < b) begin : g_pair
         logic close;
+        logic position_close;
+
+        if (a < 2 && b >= 2) begin : g_cross
+          assign position_close = cross_in_window(position[a], position[b], cross_low, cross_high);
+        end else begin : g_same
+          assign position_close = position_in_window({1'b0, position[a]}, {1'b0, position[b]}, position_window);
+        end
+
         assign close = ghost_enable
                      & present[a]
                      & present[b]
-                     & position_in_window(position[a], position[b], position_window)
+                     & position_close
                      & angle_in_window(angle[a], angle[b], angle_window);
         assign loses[a][b] = close & (quality[a] < quality[b]);
         assign loses[b][a] = close & (quality[a] >= quality[b]);
