@@ -34,7 +34,7 @@ First review
      - serious
      - Output words keep the sector's own position, ``trk_sector`` gives the
        sector, and compares use 13 bits.
-     - run ``extremes``
+     - run ``positions``
    * - R3
      - A 0 shifted through a reset synchronizer cleared the domain in the
        middle of a scan load.
@@ -54,7 +54,7 @@ First review
      - serious
      - The offset is taken only at slot-0 reads, and a change empties the
        reads until they reach crossings filed after it.
-     - run ``offsets``
+     - run ``offset``
    * - R6
      - A ``link_sync`` in mid-traffic cleared the counter but not the fill
        counts, so the new crossing 0 dropped its words.
@@ -69,13 +69,14 @@ First review
      - The late flag is subtracted from the lateness and from the quality. A
        word of quality 0 is dropped, and one of lateness 0 goes to the next
        crossing (see S2).
-     - bench of the ``eco`` revision
+     - bench of the ``eco`` revision, not built yet
    * - R8
      - The flop that the late-segment change adds could land on a clock leaf
        that already has eight sinks.
      - minor
      - The control word has a clock gate and leaf of its own, with two sinks.
-     - ``eco`` run, frozen clock tree and fanout checks
+     - ``eco`` run, frozen clock tree and fanout checks, not built yet; the
+       control leaves have one sink each after the base tree (run f01)
    * - R9
      - At offset 16 a close and a read could meet on one address.
      - minor
@@ -119,7 +120,7 @@ Second review
      - serious
      - The specification takes the angle as two's complement, and both
        compares sign-extend it to 10 bits.
-     - run ``ghosts``
+     - runs ``positions`` and ``pairs``
    * - S2
      - A late-flagged word of the current crossing borrowed from its lateness
        and was dropped, where it belongs in the next crossing. At offset 255
@@ -128,7 +129,7 @@ Second review
      - Lateness 0 less the late flag files the word under the next crossing.
        The reads of both slots come at earlier edges than any write to them,
        so offset 255 stays allowed.
-     - bench of the ``eco`` revision at offset 255
+     - bench of the ``eco`` revision at offset 255, not built yet
    * - S3
      - A resynchronization that shortens the current crossing loaded the next
        crossing's words over one already in the sort pipeline, and a mixed
