@@ -77,6 +77,12 @@ Clocks and resets
      - 100 MHz
      - asynchronous to ``core_clk``, readout pass-through only
 
+The Liberty views of ``make handoff`` carry the clock insertion delay from
+each clock pin to the registers, and the port budgets count from the mean
+register arrival. The chip's clock must therefore reach the block's clock pins
+early by that insertion delay, as the views state it, or the boundary paths
+miss their budgets.
+
 Both clocks run at 50 MHz in scan shift. Each reset is asserted
 asynchronously and released through the block's own two-stage synchronizer.
 It must stay low for at least two cycles of its own clock. The reset pins are
