@@ -26,6 +26,40 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -distance_between_buffers 100 -repair_clock_nets -balance_levels
+
+# the tree builder can leave a branch point of a gated tree over the limit; its loads are
+# split by position into groups of eight, each behind a buffer at the group's centre
+set split 0
+foreach net [clock_nets [port_clock_nets $block]] {
+  set sinks [clock_sinks $net]
+  if {[llength $sinks] <= 8} {
+    continue
+  }
+  set placed {}
+  foreach iterm $sinks {
+    lappend placed [list $iterm {*}[iterm_center $iterm]]
+  }
+  set placed [lsort -real -index 1 $placed]
+  set groups [expr {([llength $placed] + 7) / 8}]
+  set net_name [$net getName]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $placed [expr {8 * $group}] [expr {8 * $group + 7}]]
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      lassign $member iterm px py
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set x [expr {$x + $px / [llength $members]}]
+      set y [expr {$y + $py / [llength $members]}]
+    }
+    incr split
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_split_buffer_$split -net_name clock_split_net_$split
+  }
+  puts "split clock net $net_name into $groups groups"
+}
+
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_placement.rpt
 
