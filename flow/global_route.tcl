@@ -23,6 +23,19 @@ global_route -congestion_report_file $reports/congestion.rpt -congestion_iterati
 estimate_parasitics -global_routing
 report_corner_slack global_route $summary
 
+# long nets between the channels detour around the srams, so their drivers are repaired with
+# global-route parasitics, and the nets that change are routed again
+set setup_margin 0.05
+set hold_margin 0.05
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corner_slack global_route_repair $summary
+
 # antennas on the global routes, diodes legalized in place
 set diode_cell sg13g2_antennanp
 repair_antennas $diode_cell -iterations 5 -ratio_margin 20
