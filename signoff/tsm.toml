@@ -94,3 +94,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL declares the scan ports and ties scan_out low; the flow replaces every register with a scan register and stitches the chains by location after global placement"
+
+# station fields of the link words
+[[allow]]
+what = "unread_input"
+names = ["link_data[25]", "link_data[26]", "link_data[57]", "link_data[58]", "link_data[89]", "link_data[90]", "link_data[121]", "link_data[122]", "link_data[153]", "link_data[154]", "link_data[185]", "link_data[186]", "link_data[217]", "link_data[218]", "link_data[249]", "link_data[250]"]
+reason = "each link carries one station, so the station field of a link word is not read; the output word takes the station from the link"
