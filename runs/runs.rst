@@ -37,3 +37,13 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - not run
      - 453,381
      - 32,761
+   * - f00
+     - 9624f7e
+     - detailed route
+     - -0.872 (global route)
+     - -68.26 (global route)
+     - 0.069 slow, -0.032 fast (global route)
+     - 0
+     - 0 (router)
+     - not read
+     - 35,486
