@@ -71,7 +71,7 @@ if {$violated} {
   puts "nets rerouted by the timing change: $touched"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-  set route_args [list -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  set route_args [list -output_drc $reports/eco_route_drc.rpt \
     -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
   set diode_cell sg13g2_antennanp
