@@ -18,15 +18,6 @@ foreach corner {slow fast} {
 }
 report_corner_slack route $summary
 
-set violated 0
-foreach corner {slow fast} {
-  foreach side {max min} {
-    if {[corner_slack $corner $side] < 0} {
-      set violated 1
-    }
-  }
-}
-
 # each net's pins and their places, to find the nets that the repair touched
 proc net_signature {net} {
   set pins {}
@@ -37,17 +28,47 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_signature $net]
+  }
+}
+
+# the branch stage judged the srams' lead on placement parasitics, which overstate its long
+# wires, so the lead is trimmed here on routed parasitics with delay ahead of the trunk
+set offset_low 0.5
+set offset_high 0.7
+set trunk [$block findInst sram_clock_trunk]
+set trunk_x [microns [lindex [$trunk getLocation] 0]]
+set trunk_y [microns [lindex [$trunk getLocation] 1]]
+set trim 0
+while {[set offset [sram_offset slow]] > $offset_high} {
+  if {[incr trim] > 8} {
+    error "sram clock offset [format %.3f $offset] ns still above $offset_high ns after 8 trim stages"
+  }
+  set cell [expr {$offset - $offset_high > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+  insert_buffer -load_pins [get_pins sram_clock_trunk/A] -buffer_cell $cell -location [list $trunk_x $trunk_y] \
+    -buffer_name sram_clock_trim$trim -net_name sram_clock_trim$trim
+}
+if {$offset < $offset_low} {
+  error "sram clock offset [format %.3f $offset] ns below $offset_low ns after trimming"
+}
+puts [format "sram clock trim stages %d, offset %.3f ns at the slow corner" $trim $offset]
+
+set violated [expr {$trim > 0}]
+foreach corner {slow fast} {
+  foreach side {max min} {
+    if {[corner_slack $corner $side] < 0} {
+      set violated 1
+    }
+  }
+}
+
 if {$violated} {
   set repair_dont_use [lsearch -all -inline -not $dont_use_cells sg13g2_dl*]
   lappend repair_dont_use sg13g2_dlh* sg13g2_dll*
   set_dont_use $repair_dont_use
-
-  set before [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set before [$net getName] [net_signature $net]
-    }
-  }
 
   global_route -start_incremental
   set eco_hold_margin 0.03
