@@ -1,6 +1,9 @@
 include = ["signoff/tsm.limits.toml", "signoff/tsm_power.toml"]
 design = "design.json"
 
+# 3.5 mm2 of core with 35,000 cells and eight SRAMs; every tool time-out is multiplied by this
+patience = 4
+
 [files]
 synth = "build/tsm/1_synth.v"
 odb = "build/tsm/6_final.odb"
