@@ -4,15 +4,18 @@ design = "design.json"
 # 3.5 mm2 of core with 35,000 cells and eight SRAMs; every tool time-out is multiplied by this
 patience = 4
 
+[vars]
+build = "build/tsm"
+
 [files]
-synth = "build/tsm/1_synth.v"
-odb = "build/tsm/6_final.odb"
-gds = "build/tsm/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # the committed feed points follow the power grid that the flow builds
 [[rebuilt]]
 committed = "signoff/tsm_power.toml"
-built = "build/tsm/tsm_power.toml"
+built = "$build/tsm_power.toml"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
