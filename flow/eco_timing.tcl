@@ -37,6 +37,7 @@ foreach net [$block getNets] {
 
 # the branch stage judged the srams' lead on placement parasitics, which overstate its long
 # wires, so the lead is trimmed here on routed parasitics with delay ahead of the trunk
+global_route -start_incremental
 set offset_low 0.5
 set offset_high 0.7
 set trunk [$block findInst sram_clock_trunk]
@@ -49,7 +50,7 @@ while {[set offset [sram_offset slow]] > $offset_high} {
   }
   set cell [expr {$offset - $offset_high > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
   insert_buffer -load_pins [get_pins sram_clock_trunk/A] -buffer_cell $cell -location [list $trunk_x $trunk_y] \
-    -buffer_name sram_clock_trim$trim -net_name sram_clock_trim$trim
+    -buffer_name sram_clock_trim$trim -net_name sram_clock_trim_net$trim
 }
 if {$offset < $offset_low} {
   error "sram clock offset [format %.3f $offset] ns below $offset_low ns after trimming"
@@ -70,7 +71,6 @@ if {$violated} {
   lappend repair_dont_use sg13g2_dlh* sg13g2_dll*
   set_dont_use $repair_dont_use
 
-  global_route -start_incremental
   set eco_hold_margin 0.03
   repair_timing -setup -repair_tns 100 -skip_buffering
   repair_timing -hold -hold_margin $eco_hold_margin
@@ -102,6 +102,8 @@ if {$violated} {
     detailed_route {*}$route_args
   }
   check_antennas -report_file $reports/eco_antennas.rpt
+} else {
+  global_route -end_incremental
 }
 
 write_db $build/5_3_eco_timing.odb.tmp

@@ -9,6 +9,16 @@ read_corner_views
 read_db $build/5_3_eco_timing.odb
 set block [ord::get_db_block]
 
+# a net named like an instance breaks a netlist reader, so such nets take a suffix
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # plain fill, since the decap cells break Metal1 spacing next to the routes
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
