@@ -47,3 +47,13 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - 0 (router)
      - not read
      - 35,486
+   * - s00
+     - 9624f7e
+     - routed, post-route repair, fill (copy of f00)
+     - -0.395 (sign-off)
+     - -2.33 (sign-off)
+     - 0.027 (sign-off)
+     - 0
+     - 0 (router)
+     - 516,870
+     - 35,486
