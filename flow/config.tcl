@@ -27,8 +27,9 @@ set buffer_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf
 # floorplan; the outline is computed until it is frozen here
 set core_utilization 0.46
 set aspect_ratio 1.25
-set core_width {}
-set core_height {}
+# fixed at RTL freeze, from 46% utilization at 1.25:1 on the synthesis of commit 9624f7e
+set core_width 2088.96
+set core_height 1670.76
 set core_margin_x 10.08
 set core_margin_y 11.34
 set site CoreSite

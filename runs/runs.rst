@@ -57,3 +57,13 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - 0 (router)
      - 516,870
      - 35,486
+   * - f01
+     - 129e13a
+     - GDS and full sign-off
+     - -0.378
+     - -5.12 (57 endpoints)
+     - -0.061 slow, 0.041 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 516,525
+     - 35,416
