@@ -10,7 +10,8 @@ outline on its own 100 MHz clock.
 
 <img src="runs/f01_routed_layout.png" width="420" alt="routed layout of run f01">
 
-The design is **not signed off**. The sign-off command's verdict and every
+The RTL is frozen at commit 2bacd02, with the outline fixed (core
+2,088.96 x 1,670.76 um). The design is **not signed off**. The sign-off command's verdict and every
 open item are listed below and in `signoff/pending`.
 
 ## Targets and results
