@@ -20,28 +20,55 @@ else can cross north to south.
 
    * - Stage
      - Time
-     - Setup WNS slow (ns)
+     - Setup WNS / TNS slow (ns)
      - Hold WNS slow / fast (ns)
+     - Overflow, violations
    * - clock tree and repair
      - 2.5 min
-     - -0.008
-     - 0.207 / -
+     - -0.008 / -0.01
+     - 0.207 / 0.080
+     -
    * - global route with repair
      - 2.6 min
-     - -0.018
+     - -0.018 / -0.02
      - 0.134 / 0.013
+     - overflow 0
    * - detailed route
      - 104 min
-     - -0.257
+     - -0.257 / -0.51
      - 0.154 / 0.006
+     - 0 router violations, 0 antennas
    * - post-route stage, final (flow's nominal extraction)
      - 6 min
-     - -0.285
+     - -0.285 / -2.84
      - -0.085 / 0.013
+     - 0 router violations
    * - sign-off (maximum RC at slow)
      -
-     - -0.378
+     - -0.378 / -5.12
      - -0.061 / 0.041
+     - 0 DRC markers
+
+Cell area at sign-off is 516,525 um2 in 35,416 cells (49.3% with the SRAMs).
+The global route's usage, which stands in for the congestion map since no
+gcell overflowed::
+
+   Layer      Resource  Demand  Usage (%)  Overflow
+   Metal2       265762  104391     39.28%   0
+   Metal3       440385  174871     39.71%   0
+   Metal4       455717   97803     21.46%   0
+   Metal5       727229   67245      9.25%   0
+   TopMetal1    162314   21207     13.07%   0
+
+The worst setup path at sign-off, from the sign-off command's report::
+
+   u_crossing.sync_captured$_DFF_PN0_/Q       2.6535 v
+   _25554_/Y (sg13g2_nor2_1)                   3.3789 ^
+   place12739/X (sg13g2_buf_1)   142 fF        4.1579 ^
+   _25928_/Y (sg13g2_nor2_2)     190 fF  1.23  6.2812 ^
+   _25959_/Y (sg13g2_a22oi_1)    185 fF  2.37  9.9360 ^
+   u_link[4].u_sram.write_address[0]/D        10.0132
+   slack (VIOLATED)                           -0.3784
 
 Detailed routing converged slowly (2,657 violations after the first pass, 35
 for several iterations, then 0) and ended clean. The sign-off verdict::
@@ -70,7 +97,9 @@ Misses, each listed in ``signoff/pending``:
   150 ps, on leaves at the east edge;
 * slew (8 pins) and capacitance (26 pins at slow) on routed long nets, among
   them the readout stage-2 registers that drive the south pins;
-* the record check, which needs a first recorded run.
+* the record check, which needs a first recorded run. The figures were then
+  recorded from this database with ``signoff run --record --only
+  function,timing,layout,project`` and committed as ``runs/signoff.csv``.
 
 The own checks: scan shift through all nine chains passed (chains of 328 and
 329 registers on ``core_clk``, 292 on ``ro_clk``, synchronizer flops carried
