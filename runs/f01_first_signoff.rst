@@ -118,7 +118,13 @@ repair on a copy of this run's routed database gave the same final setup
 more post-route repair:
 
 * trim the SRAM clock lead on extracted parasitics and repeat until it lies
-  in 0.5 to 0.7 ns;
+  in 0.5 to 0.7 ns. The figures do not yet explain the overshoot: the branch
+  stage read a register mean of 2.392 ns and an SRAM mean of 1.778 ns
+  (placement parasitics), the post-route stage predicted a lead of 0.619 ns
+  after three ``sg13g2_buf_2`` trim stages placed beside the trunk, and the
+  final extraction read 2.081 and 1.818 ns. The register tree's arrival fell
+  by 0.31 ns while the branch's stayed, so the next step is to read both
+  means before and after the post-route reroute in one session;
 * place the resynchronization and buffer-count logic of each link beside its
   write logic (or register the broadcast once in each channel), so the mid
   band drives no long nets;
