@@ -147,7 +147,7 @@ class Scenario:
         self.generated.pop(target - 30, None)
         return make_word(position, angle, rng.getrandbits(4), rng.getrandbits(2), tag, late)
 
-    # helpers for scenarios
+    # scenario building blocks
     def count(self):
         return self.model.count(0)
 
