@@ -5,6 +5,7 @@
     "rtl/tsm_reset_sync.sv",
     "rtl/tsm_sram.sv",
     "rtl/tsm_crossing.sv",
+    "rtl/tsm_link_crossing.sv",
     "rtl/tsm_config.sv",
     "rtl/tsm_link_write.sv",
     "rtl/tsm_buffer_read.sv",
@@ -27,7 +28,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=orbit", "+test=positions", "+test=config", "+test=resets", "+test=offset", "+test=resync", "+test=pairs"]
+    "plusargs": ["+test=workload", "+test=orbit", "+test=positions", "+test=config", "+test=resets", "+test=offset", "+test=resync", "+test=pairs", "+test=scan"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tsm_model.py",

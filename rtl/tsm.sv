@@ -23,11 +23,11 @@ module tsm #(
 
   logic         core_reset_n;
   logic         readout_reset_n;
-  logic [7:0]   buffer_count;
-  logic [11:0]  bunch;
+  logic         synced_next;
+  logic [1:0]   phase_next;
+  logic [11:0]  bunch_next;
+  logic [7:0]   buffer_next;
   logic         resync;
-  logic         word_strobe;
-  logic         close_strobe;
   logic         packet_strobe;
   logic [7:0]   read_address;
   logic         read_start;
@@ -77,11 +77,11 @@ module tsm #(
     .link_sync    (link_sync),
     .offset       (offset),
     .offset_change(offset_change),
-    .buffer_count (buffer_count),
-    .bunch        (bunch),
+    .synced_next  (synced_next),
+    .phase_next   (phase_next),
+    .bunch_next   (bunch_next),
+    .buffer_next  (buffer_next),
     .resync       (resync),
-    .word_strobe  (word_strobe),
-    .close_strobe (close_strobe),
     .packet_strobe(packet_strobe),
     .read_address (read_address),
     .read_start   (read_start),
@@ -116,12 +116,32 @@ module tsm #(
 
   // link buffers
   for (genvar i = 0; i < 8; i++) begin : u_link
+    logic [7:0]  buffer_count;
+    logic [11:0] bunch;
+    logic        link_resync;
+    logic        word_strobe;
+    logic        close_strobe;
     logic        write_enable;
     logic [8:0]  write_address;
     logic [31:0] write_data;
     logic        read_enable;
     logic [8:0]  sram_address;
     logic [31:0] read_data;
+
+    tsm_link_crossing u_crossing (
+      .clk          (core_clk),
+      .rst_n        (core_reset_n),
+      .link_sync    (link_sync),
+      .synced_next  (synced_next),
+      .phase_next   (phase_next),
+      .bunch_next   (bunch_next),
+      .buffer_next  (buffer_next),
+      .buffer_count (buffer_count),
+      .bunch        (bunch),
+      .resync       (link_resync),
+      .word_strobe  (word_strobe),
+      .close_strobe (close_strobe)
+    );
 
     tsm_link_write u_write (
       .clk           (core_clk),
@@ -130,7 +150,7 @@ module tsm #(
       .link_valid    (link_valid[i]),
       .buffer_count  (buffer_count),
       .bunch         (bunch),
-      .resync        (resync),
+      .resync        (link_resync),
       .word_strobe   (word_strobe),
       .close_strobe  (close_strobe),
       .captured_word (captured_word[i]),

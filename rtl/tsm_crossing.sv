@@ -5,11 +5,11 @@ module tsm_crossing (
   input  logic        link_sync,
   input  logic [7:0]  offset,
   input  logic        offset_change,
-  output logic [7:0]  buffer_count,
-  output logic [11:0] bunch,
+  output logic        synced_next,
+  output logic [1:0]  phase_next,
+  output logic [11:0] bunch_next,
+  output logic [7:0]  buffer_next,
   output logic        resync,
-  output logic        word_strobe,
-  output logic        close_strobe,
   output logic        packet_strobe,
   output logic [7:0]  read_address,
   output logic        read_start,
@@ -26,6 +26,7 @@ module tsm_crossing (
   logic        synced;
   logic [1:0]  phase_count;
   logic [11:0] bunch_count;
+  logic [7:0]  buffer_count;
   logic        orbit_start;
   logic [1:0]  phase;
   logic        read_wrap;
@@ -40,6 +41,8 @@ module tsm_crossing (
   logic        in_reset;
 
   // sync capture
+  // keep stops synthesis from merging these counters with their copies in the link channels
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_captured <= 1'b0;
@@ -54,31 +57,41 @@ module tsm_crossing (
   assign orbit_start = (phase_count == 2'd1) && (bunch_count == 12'd0);
   assign resync = sync_captured && !(synced && orbit_start);
   assign phase = sync_captured ? 2'd1 : phase_count;
-  assign bunch = sync_captured ? 12'd0 : bunch_count;
 
   // crossing counters
+  // the next state also loads the copy of these counters in each link channel
+  always_comb begin
+    synced_next = synced;
+    phase_next = phase_count + 2'd1;
+    bunch_next = bunch_count;
+    buffer_next = buffer_count;
+    if (resync) begin
+      synced_next = 1'b1;
+      phase_next = 2'd2;
+      bunch_next = 12'd0;
+    end else if (phase_count == 2'd2) begin
+      phase_next = 2'd0;
+      bunch_next = (bunch_count == 12'd3563) ? 12'd0 : bunch_count + 12'd1;
+      buffer_next = buffer_count + 8'd1;
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       synced <= 1'b0;
       phase_count <= 2'd0;
       bunch_count <= 12'd0;
       buffer_count <= 8'd0;
-    end else if (resync) begin
-      synced <= 1'b1;
-      phase_count <= 2'd2;
-      bunch_count <= 12'd0;
-    end else if (phase_count == 2'd2) begin
-      phase_count <= 2'd0;
-      bunch_count <= (bunch_count == 12'd3563) ? 12'd0 : bunch_count + 12'd1;
-      buffer_count <= buffer_count + 8'd1;
     end else begin
-      phase_count <= phase_count + 2'd1;
+      synced <= synced_next;
+      phase_count <= phase_next;
+      bunch_count <= bunch_next;
+      buffer_count <= buffer_next;
     end
   end
 
-  // write side strobes
-  assign word_strobe = (phase != 2'd0) && (synced || sync_captured);
-  assign close_strobe = (phase == 2'd0) && synced;
+  // configuration strobe
   assign packet_strobe = (phase == 2'd0) && synced;
 
   // read side strobes
