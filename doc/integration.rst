@@ -5,6 +5,42 @@ The block is hard and flat, with the outline, pins, grid and clock structure
 fixed. This page gives what the chip needs to place, connect, power and time
 it. The behaviour at the ports is in the Interface page.
 
+Revisions
+---------
+
+Two revisions are handed over. The ``eco`` revision keeps late segments (see
+Interface, Late segments) under ``late_enable``, bit 2 of the control
+register, which resets to 0. With the bit clear it behaves as the base
+revision, in which the bit is reserved and has no effect. The ``eco`` revision
+is made by a script on the routed base database, so the outline, pins, power
+grid, SRAMs, clock tree and every untouched cell are the same in both. It
+changes only the link write logic and adds the ``late_enable`` flop on an
+existing clock leaf and scan chain, within the specification's limits of 200
+cells added and 300 moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 26 20 20
+
+   * - Revision
+     - Build folder
+     - Hand-off views
+     - Command
+     - ``late_enable``
+   * - base
+     - ``build/tsm``
+     - ``build/tsm/handoff``
+     - ``make handoff``
+     - reserved, no effect
+   * - ``eco``
+     - ``build/tsm_eco``
+     - ``build/tsm_eco/handoff``
+     - ``make handoff-eco``
+     - control bit 2, reset 0
+
+The ``eco`` revision has not been built yet. Where this page gives a figure
+of the base revision, the ``eco`` figure is left as a named placeholder.
+
 Outline and layers
 ------------------
 
@@ -23,9 +59,9 @@ Outline and layers
    * - free for the chip over the block
      - TopMetal2
 
-Signal pins lie on the die edge on Metal2 to Metal4, in the order that
-``make handoff`` writes to ``tsm_pin_order.csv`` (name, direction, edge,
-layer and position).
+Signal pins lie on the die edge on Metal2 to Metal4, in the order that the
+hand-off writes to ``tsm_pin_order.csv`` (name, direction, edge, layer and
+position). The supply pins follow them, each at its westmost strap.
 
 .. list-table::
    :header-rows: 1
@@ -52,12 +88,15 @@ Power
 core from south to north. Each net has 35 straps at a pitch of 60 um,
 ``VSS`` at x = 25.08 um + 60 *k* and ``VDD`` at x = 55.08 um + 60 *k* (strap
 centres, die coordinates). The chip connects them from TopMetal2 straps that
-run east to west. The block's static drop is judged with the feed at the
-crossings of its TopMetal1 straps with TopMetal2 straps of the same net every
-100 um, ``VDD`` at y = 50 um + 100 *k* and ``VSS`` at y = 100 *k* (die
-coordinates). A chip grid that feeds the block more sparsely must allow for
-a larger drop inside the block. The limit is 3% of the supply for each rail,
-and the chip's own drop adds to it.
+run east to west.
+
+The block's static drop is judged with the feed at the crossings of its
+TopMetal1 straps with TopMetal2 straps of the same net every 100 um, ``VDD``
+at y = 50 um + 100 *k* and ``VSS`` at y = 100 *k* (die coordinates). With
+that feed run f01
+measured 0.073% (0.88 mV) against the limit of 3% for each rail. A chip grid
+that feeds the block more sparsely must allow for a larger drop inside the
+block, and the chip's own drop adds to the block's.
 
 Clocks and resets
 -----------------
@@ -71,17 +110,10 @@ Clocks and resets
      - Notes
    * - ``core_clk``
      - 120.24 MHz
-     - three times the crossing clock; the block builds its own tree, and the
-       SRAM clocks lead the registers by 0.5 to 0.7 ns at the slow corner
+     - three times the crossing clock
    * - ``ro_clk``
      - 100 MHz
      - asynchronous to ``core_clk``, readout pass-through only
-
-The Liberty views of ``make handoff`` carry the clock insertion delay from
-each clock pin to the registers, and the port budgets count from the mean
-register arrival. The chip's clock must therefore reach the block's clock pins
-early by that insertion delay, as the views state it, or the boundary paths
-miss their budgets.
 
 Both clocks run at 50 MHz in scan shift. Each reset is asserted
 asynchronously and released through the block's own two-stage synchronizer.
@@ -89,11 +121,89 @@ It must stay low for at least two cycles of its own clock. The reset pins are
 timed by a maximum delay (4.0 ns for ``core_rst_n``, 5.0 ns for
 ``ro_rst_n``) from the pin, with no hold requirement.
 
+Clock insertion
+^^^^^^^^^^^^^^^
+
+The block builds its own tree for each clock. Its insertion delay runs from
+the clock pin, driven by an ``sg13g2_buf_4``, to the clock pin of each
+register. A register's arrival is taken midway between its early and late
+path with the 5% on-chip variation of the SDC, and the SRAM clock pins are
+not counted. The port budgets count from the mean of these arrivals, so the
+chip's clock must reach the block's clock pin earlier than the clock of the
+chip registers that exchange data with the block, by the mean insertion, or
+the boundary paths miss their budgets.
+
+The figures below come from the project's clock report (``make
+clock-report``) on the database of run f01, base revision, with the
+parasitics of each corner. The sign-off command's mean arrivals of run f01
+agree with them within 2 ps at every corner. Run f01 is not signed off, so
+the chip must take the figures of the run that built the views it uses. The
+README's table of targets and results carries them for each revision, and
+the ``eco`` entries below stand until the ``eco`` run fills them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 18 18 20
+
+   * - Clock
+     - Corner
+     - Mean (ns)
+     - Earliest (ns)
+     - Latest (ns)
+     - ``eco`` revision
+   * - ``core_clk``
+     - slow
+     - 2.143
+     - 1.783
+     - 2.334
+     - *eco core_clk insertion, slow*
+   * - ``core_clk``
+     - typical
+     - 1.365
+     - 1.132
+     - 1.468
+     - *eco core_clk insertion, typical*
+   * - ``core_clk``
+     - fast
+     - 0.934
+     - 0.773
+     - 1.006
+     - *eco core_clk insertion, fast*
+   * - ``ro_clk``
+     - slow
+     - 0.589
+     - 0.583
+     - 0.594
+     - *eco ro_clk insertion, slow*
+   * - ``ro_clk``
+     - typical
+     - 0.371
+     - 0.365
+     - 0.377
+     - *eco ro_clk insertion, typical*
+   * - ``ro_clk``
+     - fast
+     - 0.251
+     - 0.246
+     - 0.257
+     - *eco ro_clk insertion, fast*
+
+The wire from the ``core_clk`` pin to the root of the tree is long, and the
+pin presents about 0.21 pF (slow Liberty view of run f01's database), so the
+delay of the chip's driver into that load is part of the insertion. The
+Liberty views state the insertion as clock tree path arcs from an ideal edge
+at the pin, which read lower than the table by the delay of the
+``sg13g2_buf_4``. A chip that drives the pin with another cell must time the
+block with its own driver and the Liberty views, not with the table.
+
 Port timing
 -----------
 
 Budgets count from the mean clock arrival at the block's registers, with an
-``sg13g2_buf_4`` driver and a 10 fF load at each port.
+``sg13g2_buf_4`` driver and a 10 fF load at each port. The outside delay is
+the part of the period that the chip may use outside the block. Each data
+port is also timed with a minimum outside delay of 0 ns, so an input may
+change no earlier than the mean register arrival.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +247,54 @@ no access. There are no lockup latches, because no chain mixes clocks.
 Hand-off views
 --------------
 
-``make handoff`` writes to ``build/tsm/handoff``: GDS, abstract LEF, Liberty
-timing models at the slow, typical and fast corners, the netlist, SPEF, the
-SDC of both modes and the pin order. Each revision is built in a folder of its
-own.
+Each revision's views are written to the ``handoff`` folder of its build
+folder. Both revisions name their files alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``tsm.gds``
+     - layout, with the standard cells and SRAMs from the kit
+   * - ``tsm.lef``
+     - abstract: outline, pins, and obstructions on Metal1 to TopMetal1
+   * - ``tsm.v``
+     - netlist, without fill cells
+   * - ``tsm_slow.lib``, ``tsm_typ.lib``, ``tsm_fast.lib``
+     - timing models of the ``func`` mode at 1.08 V 125 C, 1.20 V 25 C and
+       1.32 V -40 C (the SRAM view of the fast corner is the kit's -55 C
+       one), each made in a session of its own with that corner's
+       parasitics
+   * - ``tsm_slow.spef``, ``tsm_typ.spef``, ``tsm_fast.spef``
+     - parasitics of each RC corner, one extraction with the kit's rules and
+       its capacitance scaled by 1.12, 1.0 and 0.88, as sign-off reads them
+   * - ``tsm_func.sdc``, ``tsm_shift.sdc``
+     - the block's constraints of both modes
+   * - ``tsm_pin_order.csv``
+     - the pin order above
+
+The timing models use the cell library views of the kit in ``$PDK_ROOT``. The
+sign-off command times with the copy in the OpenROAD flow's platform files,
+which is an older revision of the same library. The SDC files source the
+sign-off command's helper to find the register nearest the mean clock
+arrival, so they serve for timing the block alone.
+
+What was checked
+^^^^^^^^^^^^^^^^
+
+``make handoff`` and ``make handoff-eco`` were run on copies of run f01's
+database in scratch folders, with the SPEF of each corner made from that
+run's extraction by the capacitance scale. Both wrote every file above. The
+LEF macro has the size of the die, its 853 pins match the database's ports
+in name, direction, layer and shape, it has obstructions on Metal1 to
+TopMetal1 and none on TopMetal2. The pins of each Liberty view match the
+netlist's ports, and each view names ``core_clk`` and ``ro_clk`` as clocks.
+
+The following were not checked:
+
+* views of a signed-off database, since none exists yet;
+* the ``eco`` revision's own views, since its database has not been built;
+* the Liberty views and SDC in a chip-level timing run;
+* the LEF and GDS in a chip-level DRC or LVS.

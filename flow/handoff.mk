@@ -1,46 +1,59 @@
-HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_FILES = tsm.lef tsm.v $(HANDOFF_CORNERS:%=tsm_%.lib) tsm.spef tsm_func.sdc tsm_shift.sdc tsm.gds tsm_pin_order.csv
+HANDOFF_FILES = tsm.gds tsm.lef tsm.v $(HANDOFF_CORNERS:%=tsm_%.lib) $(HANDOFF_CORNERS:%=tsm_%.spef) \
+  tsm_func.sdc tsm_shift.sdc tsm_pin_order.csv
+ECO_BUILD ?= build/tsm_eco
 
-ABSTRACT_INPUTS = $(COMMON) flow/backend.tcl flow/handoff.tcl $(BUILD)/6_final.odb
-TIMING_VIEW_INPUTS = $(ABSTRACT_INPUTS) constraints/tsm_func.sdc $(BUILD)/6_final.spef
-PIN_ORDER_INPUTS = scripts/pin_order.tcl $(BUILD)/6_final.odb
+.PHONY: handoff handoff-eco
 
-.PHONY: handoff
+define handoff_stage
+	@mkdir -p $(2)/logs $(2)/handoff
+	@start=$$(date +%s); \
+	BUILD=$(2) $(3) $(OPENROAD) -exit -no_init -log $(2)/logs/$(1).log $(4) > $(2)/logs/$(1).out 2>&1 \
+	  || { tail -40 $(2)/logs/$(1).out; echo "$(1) failed, log in $(2)/logs/$(1).log"; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(2)/logs/times.txt
+endef
 
-handoff: $(HANDOFF_FILES:%=$(HANDOFF)/%)
+# the views of one revision from the database, SPEF and GDS that its flow leaves in the build folder
+# Both revisions name their files alike, so one set of rules serves each folder.
+define handoff_rules
+$(1): $(HANDOFF_FILES:%=$(2)/handoff/%)
 
-$(HASHES)/handoff_abstract: $(ABSTRACT_INPUTS) FORCE
-	$(call content_hash,$(ABSTRACT_INPUTS))
-$(HANDOFF_CORNERS:%=$(HASHES)/handoff_%): $(HASHES)/handoff_%: $(TIMING_VIEW_INPUTS) FORCE
-	$(call content_hash,$(TIMING_VIEW_INPUTS),$*)
-$(HASHES)/handoff_pin_order: $(PIN_ORDER_INPUTS) FORCE
-	$(call content_hash,$(PIN_ORDER_INPUTS))
+$(2)/hashes/%: HASHES = $(2)/hashes
 
-$(HANDOFF)/tsm.lef $(HANDOFF)/tsm.v &: export VIEW = abstract
-$(HANDOFF)/tsm.lef $(HANDOFF)/tsm.v &: $(HASHES)/handoff_abstract
-	$(call openroad_stage,7_handoff_abstract,flow/handoff.tcl)
+$(2)/hashes/handoff_abstract: $(COMMON) flow/backend.tcl flow/handoff.tcl $(2)/6_final.odb FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^))
+$(HANDOFF_CORNERS:%=$(2)/hashes/handoff_%): $(2)/hashes/handoff_%: $(COMMON) flow/backend.tcl flow/handoff.tcl \
+  constraints/tsm_func.sdc $(2)/6_final.odb $(2)/6_final_%.spef FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^),$$*)
+$(2)/hashes/handoff_pin_order: scripts/pin_order.tcl $(2)/6_final.odb FORCE
+	$$(call content_hash,$$(filter-out FORCE,$$^))
 
-# each corner's timing view in an OpenROAD session of its own
-$(HANDOFF_CORNERS:%=$(HANDOFF)/tsm_%.lib): export VIEW = $*
-$(HANDOFF_CORNERS:%=$(HANDOFF)/tsm_%.lib): $(HANDOFF)/tsm_%.lib: $(HASHES)/handoff_%
-	$(call openroad_stage,7_handoff_$*,flow/handoff.tcl)
+$(2)/handoff/tsm.lef $(2)/handoff/tsm.v &: $(2)/hashes/handoff_abstract
+	$$(call handoff_stage,7_handoff_abstract,$(2),VIEW=abstract,flow/handoff.tcl)
 
-$(HANDOFF)/tsm_pin_order.csv: export DB = $(BUILD)/6_final.odb
-$(HANDOFF)/tsm_pin_order.csv: export OUTPUT = $(HANDOFF)/tsm_pin_order.csv
-$(HANDOFF)/tsm_pin_order.csv: $(HASHES)/handoff_pin_order
-	@mkdir -p $(HANDOFF)
-	$(call openroad_stage,7_handoff_pin_order,scripts/pin_order.tcl)
+# each corner's timing view in an OpenROAD session of its own, on that corner's parasitics
+$(HANDOFF_CORNERS:%=$(2)/handoff/tsm_%.lib): $(2)/handoff/tsm_%.lib: $(2)/hashes/handoff_%
+	$$(call handoff_stage,7_handoff_$$*,$(2),VIEW=$$*,flow/handoff.tcl)
 
-# the flow extracts one nominal rc corner and times both corners with it; it is handed over as the slow corner's
-$(HANDOFF)/tsm.spef: $(BUILD)/6_final.spef
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+$(2)/handoff/tsm_pin_order.csv: $(2)/hashes/handoff_pin_order
+	$$(call handoff_stage,7_handoff_pin_order,$(2),DB=$(2)/6_final.odb OUTPUT=$$@,scripts/pin_order.tcl)
 
-$(HANDOFF)/tsm.gds: $(BUILD)/6_final.gds
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+$(2)/handoff/tsm_%.spef: $(2)/6_final_%.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF)/tsm_%.sdc: constraints/tsm_%.sdc
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+$(2)/handoff/tsm.gds: $(2)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(2)/handoff/tsm_%.sdc: constraints/tsm_%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(eval $(call handoff_rules,handoff,$(BUILD)))
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+$(eval $(call handoff_rules,handoff-eco,$(ECO_BUILD)))
+else
+handoff-eco: handoff
+endif

@@ -25,7 +25,7 @@ if {$view eq "abstract"} {
   # one timing view per session, since a second corner in the session gives every view the slow clock-to-output
   set corner_libs [dict create \
     slow $slow_libs \
-    typ [list $stdcell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib] \
+    typ [list $stdcell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib] \
     fast $fast_libs]
   set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
   if {![dict exists $corner_libs $view]} {
@@ -35,7 +35,9 @@ if {$view eq "abstract"} {
     read_liberty $lib
   }
   read_db $build/6_final.odb
-  read_spef $build/6_final.spef
+
+  # the corner's own parasitics, read ahead of the SDC, which picks its reference registers by clock arrival
+  read_spef $build/6_final_$view.spef
 
   # the flow's constraints without the input driving cell, which write_timing_model would add to every arc
   set ::clock_tree_built 1

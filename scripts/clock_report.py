@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "typ", "fast")
 GROUPS = ("core_clk", "ro_clk", "sram")
 TOOL_LINES = re.compile(r"(OpenROAD |Features included|This program is licensed|Components of this program|\[INFO )")
 
@@ -16,7 +16,8 @@ TOOL_LINES = re.compile(r"(OpenROAD |Features included|This program is licensed|
 # one openroad session per corner, so that no corner's views leak into the other's figures
 def corner_figures(corner, args, failures):
     log = args.out / f"clock_{corner}.log"
-    environment = dict(os.environ, DB=str(args.db.resolve()), CORNER=corner, SDC=str(args.sdc.resolve()))
+    environment = dict(os.environ, DB=str(args.db.resolve()), CORNER=corner, SDC=str(args.sdc.resolve()),
+                       SPEF=str(spef_path(args, corner).resolve()))
     command = ["openroad", "-exit", "-no_init", "-threads", "4", str(ROOT / "scripts/clock_report.tcl")]
     try:
         result = subprocess.run(command, capture_output=True, text=True, env=environment, cwd=ROOT, timeout=900)
@@ -33,7 +34,7 @@ def corner_figures(corner, args, failures):
         strays = re.fullmatch(rf"figure {corner} strays (\d+) ?(.*)", line)
         offset = re.fullmatch(rf"figure {corner} sram_offset (\S+)", line)
         usage = re.fullmatch(rf"figure {corner} utilization cells (\S+) macros (\S+) core (\S+)", line)
-        parasitics = re.fullmatch(rf"parasitics {corner} (extracted|estimated)", line)
+        parasitics = re.fullmatch(rf"parasitics {corner} drivers (\d+) of (\d+) listed unannotated ?(.*)", line)
         if group and group.group(1) in GROUPS:
             if group.group(2) == "0":
                 failures.append(f"{corner}: no {group.group(1)} clock pin has a clock")
@@ -50,7 +51,10 @@ def corner_figures(corner, args, failures):
         elif usage:
             figures["utilization"] = tuple(float(value) for value in usage.groups())
         elif parasitics:
-            figures["parasitics"] = parasitics.group(1)
+            figures["parasitics"] = int(parasitics.group(1))
+            if figures["parasitics"]:
+                failures.append(f"{corner}: {parasitics.group(1)} drivers with loads have no parasitics in "
+                                f"{spef_path(args, corner)}, such as {parasitics.group(3)}")
         elif line == "clock report done":
             figures["done"] = True
         elif line.startswith("[WARNING"):
@@ -63,10 +67,17 @@ def corner_figures(corner, args, failures):
     return figures
 
 
+# the flow writes one SPEF per rc corner beside the database, named after it
+def spef_path(args, corner):
+    folder = args.spef_dir if args.spef_dir else args.db.parent
+    return folder / f"{args.db.stem}_{corner}.spef"
+
+
 def main():
     parser = argparse.ArgumentParser(description="clock insertion, skew, sram clock lead and utilization")
     parser.add_argument("--db", type=Path, required=True, help="database with a built clock tree")
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints/tsm_func.sdc")
+    parser.add_argument("--spef-dir", type=Path, help="folder of the SPEF of each corner, by default the database's")
     parser.add_argument("--out", type=Path, required=True, help="build folder of this check")
     parser.add_argument("--offset-min", type=float, default=0.5, help="least sram lead at the slow corner, ns")
     parser.add_argument("--offset-max", type=float, default=0.7, help="largest sram lead at the slow corner, ns")
@@ -74,7 +85,8 @@ def main():
 
     failures = []
     results = {}
-    missing = [str(path) for path in (args.db, args.sdc, ROOT / "scripts/clock_report.tcl") if not path.is_file()]
+    inputs = [args.db, args.sdc, ROOT / "scripts/clock_report.tcl"] + [spef_path(args, corner) for corner in CORNERS]
+    missing = [str(path) for path in inputs if not path.is_file()]
     if missing:
         failures.append(f"not found: {' '.join(missing)}")
     elif shutil.which("openroad") is None:
@@ -84,24 +96,25 @@ def main():
         for corner in CORNERS:
             results[corner] = corner_figures(corner, args, failures)
 
-    print(f"{'corner':<6} {'clock pins':<10} {'count':>5} {'min ns':>7} {'mean ns':>7} {'max ns':>7} "
-          f"{'skew ns':>7} {'lead ns':>7}")
+    print(f"{'corner':<6} {'clock pins':<10} {'count':>5} {'earliest':>8} {'mean':>8} {'latest':>8} {'skew':>8} "
+          f"{'lead':>8}")
     for corner, figures in results.items():
         for group in GROUPS:
             if group not in figures:
                 print(f"{corner:<6} {group:<10} {'none':>5}")
                 continue
             row = figures[group]
-            lead = f"{figures['offset']:>7.3f}" if group == "sram" and "offset" in figures else ""
-            print(f"{corner:<6} {group:<10} {row['pins']:>5} {row['min']:>7.3f} {row['mean']:>7.3f} "
-                  f"{row['max']:>7.3f} {row['max'] - row['min']:>7.3f} {lead}")
+            lead = f"{figures['offset']:>8.3f}" if group == "sram" and "offset" in figures else ""
+            print(f"{corner:<6} {group:<10} {row['pins']:>5} {row['min']:>8.3f} {row['mean']:>8.3f} "
+                  f"{row['max']:>8.3f} {row['max'] - row['min']:>8.3f} {lead}")
     for corner, figures in results.items():
         if "utilization" in figures:
             cells, macros, core = figures["utilization"]
-            print(f"{corner}: parasitics {figures.get('parasitics', 'unknown')}, utilization "
+            print(f"{corner}: parasitics from {spef_path(args, corner)}, utilization "
                   f"{100 * (cells + macros) / core:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
                   f"core {core:.0f} um2), {figures['warnings']} tool warnings in {args.out / f'clock_{corner}.log'}")
-    print("arrivals are midway between early and late; lead is the core_clk register mean less the sram pins' mean")
+    print("times in ns from the clock port; each arrival is midway between early and late, skew is the latest less "
+          "the earliest, and lead is the core_clk register mean less the sram pins' mean")
 
     offset = results.get("slow", {}).get("offset")
     if offset is not None and not args.offset_min <= offset <= args.offset_max:

@@ -1,12 +1,12 @@
 set corner $::env(CORNER)
-set stdcell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set stdcell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # one corner per session
 set corner_files {
   slow {sg13g2_stdcell_slow_1p08V_125C.lib RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib}
+  typ {sg13g2_stdcell_typ_1p20V_25C.lib RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib}
   fast {sg13g2_stdcell_fast_1p32V_m40C.lib RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib}
 }
 lassign [dict get $corner_files $corner] stdcell_lib sram_lib
@@ -14,26 +14,41 @@ read_liberty $stdcell_lib_dir/$stdcell_lib
 read_liberty $sram_lib_dir/$sram_lib
 read_db $::env(DB)
 set block [ord::get_db_block]
+
+# extract_parasitics alone annotates nothing in the timer, so every wire would time as zero. The flow's SPEF of
+# this corner is read ahead of the SDC, since the SDC picks its reference registers by clock arrival.
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# parasitics from the routing where there is some, else estimated from placement
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
+# drivers without parasitics, leaving out outputs that drive nothing
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+  error "cannot read report_parasitic_annotation"
+}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  if {[set pin [get_pins -quiet $name]] ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "unannotated driver $name is neither a pin nor a port"
+  }
+  if {$net in {"" NULL}} {
+    continue
+  }
+  if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    lappend unannotated $name
   }
 }
-if {$routed} {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  puts "parasitics $corner extracted"
-} else {
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-  puts "parasitics $corner estimated"
-}
+puts "parasitics $corner drivers [llength $unannotated] of $listed listed unannotated [lrange $unannotated 0 2]"
 
 # clock pin arrival midway between the early and the late path, as port budgets count it
 proc arrival {pin} {

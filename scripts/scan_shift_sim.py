@@ -168,7 +168,7 @@ def read_chain_report(report):
 # behavioural models of the netlist's cells from the kit's Liberty; the clock gate has an own model
 def cell_models(instances, build):
     require_tool("yosys")
-    liberty = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+    liberty = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
     if not liberty.is_file():
         raise CheckFailure(f"Liberty {liberty} not found")
     wanted = {cell for cell, _ in instances.values()} - {CLOCK_GATE, SRAM}

@@ -127,10 +127,41 @@ def four_state(args):
                            str(args.out / "four_state")], r"trk_sector = x")
 
 
+# the slow SPEF without the net from the core_clk port, so one driver with loads has no parasitics
+def drop_clock_port_net(source, bad):
+    text = source.read_text()
+    index = re.search(r"^\*(\d+) core_clk$", text, re.M)
+    if not index:
+        raise RuntimeError(f"no core_clk in the name map of {source}")
+    start = text.index(f"\n*D_NET *{index.group(1)} ") + 1
+    end = text.index("\n*END\n", start) + len("\n*END\n")
+    bad.write_text(text[:start] + text[end:])
+    return f"{bad} without the parasitics of core_clk"
+
+
 def clock_report(args):
-    return expect_failure("sram clock lead limited to 0.3 ns on the command line",
-                          [PYTHON, "scripts/clock_report.py", "--db", str(args.db), "--out",
-                           str(args.out / "clock_report"), "--offset-max", "0.3"], r"sram clock lead .* outside")
+    build = args.out / "clock_report"
+    command = [PYTHON, "scripts/clock_report.py", "--db", str(args.db), "--out", str(build)]
+    passed = expect_failure("sram clock lead limited to 0 to 0.1 ns on the command line",
+                            command + ["--offset-min", "0", "--offset-max", "0.1"], r"sram clock lead .* outside")
+
+    empty = build / "no_spef"
+    shutil.rmtree(empty, ignore_errors=True)
+    empty.mkdir(parents=True)
+    passed &= expect_failure("folder without the SPEF of each corner", command + ["--spef-dir", str(empty)],
+                             r"not found: .*_slow\.spef")
+
+    unannotated = build / "unannotated_spef"
+    shutil.rmtree(unannotated, ignore_errors=True)
+    unannotated.mkdir(parents=True)
+    folder = args.db.parent.resolve()
+    flow_spef = {corner: folder / f"{args.db.stem}_{corner}.spef" for corner in ("slow", "typ", "fast")}
+    for corner in ("typ", "fast"):
+        (unannotated / flow_spef[corner].name).symlink_to(flow_spef[corner])
+    title = drop_clock_port_net(flow_spef["slow"], unannotated / flow_spef["slow"].name)
+    passed &= expect_failure(title, command + ["--spef-dir", str(unannotated)],
+                             r"slow: 1 drivers with loads have no parasitics")
+    return passed
 
 
 def cell_count(args):
