@@ -11,14 +11,14 @@ COMMON = flow/config.tcl flow/common.tcl
 SYNTH_INPUTS = $(RTL_FILES) flow/config.tcl flow/synth.tcl flow/abc_delay.script
 FLOORPLAN_INPUTS = $(COMMON) flow/floorplan.tcl constraints/tsm_func.sdc
 PDN_INPUTS = $(COMMON) flow/pdn.tcl
-GLOBAL_PLACE_INPUTS = $(COMMON) flow/global_place.tcl flow/scan_chains.tcl constraints/tsm_func.sdc
+GLOBAL_PLACE_INPUTS = $(COMMON) flow/global_place.tcl flow/anchors.tcl flow/scan_chains.tcl constraints/tsm_func.sdc
 PLACE_INPUTS = $(COMMON) flow/place.tcl constraints/tsm_func.sdc
 REPORT_INPUTS = $(COMMON) flow/report.tcl constraints/tsm_func.sdc scripts/render_layout.py
 
 LOGS = $(BUILD)/logs
 HASHES = $(BUILD)/hashes
 
-.PHONY: all synth floorplan pdn global_place place report ci ci-flow check-floorplan check-constraints early power-sources FORCE
+.PHONY: all synth floorplan pdn global_place place report ci ci-flow check-floorplan check-constraints check-constraints-bad early power-sources FORCE
 .DELETE_ON_ERROR:
 
 all: report
@@ -99,6 +99,15 @@ check-constraints:
 	  echo "constraints $$mode: clean"; \
 	done
 
+# a link input timed against the readout clock joins the two clocks, which the check must refuse; in shift
+# mode, where both clocks have one period, so that the timer reads the path instead of stopping at the periods
+check-constraints-bad:
+	@mkdir -p $(LOGS)
+	@BUILD=$(BUILD) DB=$(CHECK_DB) MODE=shift EXTRA_SDC=tests/cases/link_input_on_readout_clock.sdc $(OPENROAD) -exit -no_init \
+	  scripts/check_constraints.tcl > $(LOGS)/check_bad.log 2>&1 \
+	  && { echo "check-constraints-bad: the check passed a path between the clocks"; exit 1; } \
+	  || { grep "a path joins" $(LOGS)/check_bad.log && echo "check-constraints-bad: refused as it should"; }
+
 check-floorplan:
 	@BUILD=$(BUILD) DB=$(CHECK_DB) $(OPENROAD) -exit -no_init -log $(LOGS)/check_floorplan.log \
 	  scripts/check_floorplan.tcl > /dev/null 2>&1 || { grep -E "FAIL|Error" $(LOGS)/check_floorplan.log; exit 1; }
@@ -110,7 +119,7 @@ ci:
 
 # the landing check: synthesis through global placement, then the constraint, floorplan and early sign-off checks
 ci-flow: $(BUILD)/3_1_global_place.odb
-	@$(MAKE) --no-print-directory check-constraints check-floorplan early CHECK_DB=$(BUILD)/3_1_global_place.odb
+	@$(MAKE) --no-print-directory check-constraints check-constraints-bad check-floorplan early CHECK_DB=$(BUILD)/3_1_global_place.odb
 
 early: $(BUILD)/3_1_global_place.odb
 	signoff run signoff/tsm.toml --early $(BUILD)/3_1_global_place.odb --out $(BUILD)/signoff_early

@@ -10,6 +10,9 @@ create_clock -name ro_clk -period $ro_period [get_ports ro_clk]
 set_clock_uncertainty -setup 0.30 [get_clocks ro_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks ro_clk]
 
+# ro_clk is asynchronous to core_clk, and no signal crosses between them, so no path joins the two
+# clocks and neither a clock group nor a crossing bound is set; the constraint check fails on such a path
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

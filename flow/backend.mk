@@ -14,10 +14,10 @@ CTS_REPAIR_INPUTS = $(BACKEND) flow/cts_repair.tcl $(BUILD)/4_2_sram_clock.odb
 GLOBAL_ROUTE_INPUTS = $(BACKEND) flow/global_route.tcl $(BUILD)/4_3_cts_repair.odb
 ROUTE_INPUTS = $(BACKEND) flow/route.tcl $(BUILD)/5_1_global_route.odb
 ROUTE_EXTRACT_INPUTS = $(COMMON) flow/extract.tcl $(BUILD)/5_2_route.odb
-ECO_TIMING_INPUTS = $(BACKEND) flow/eco_timing.tcl $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef
+ECO_TIMING_INPUTS = $(BACKEND) flow/eco_timing.tcl $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef $(BUILD)/5_2_route_fast.spef
 FINISH_INPUTS = $(BACKEND) flow/finish.tcl $(BUILD)/5_3_eco_timing.odb
 FINAL_EXTRACT_INPUTS = $(COMMON) flow/extract.tcl $(BUILD)/6_final.odb
-FINAL_REPORT_INPUTS = $(BACKEND) flow/final_report.tcl $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+FINAL_REPORT_INPUTS = $(BACKEND) flow/final_report.tcl $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef
 GDS_INPUTS = flow/gds.py $(BUILD)/6_final.def $(GDS_LEFS) $(GDS_CELLS)
 
 .PHONY: cts sram_clock cts_repair global_route route eco_timing finish final_report gds signoff
@@ -77,9 +77,10 @@ $(BUILD)/5_2_route.odb: $(HASHES)/route
 	$(call openroad_stage,5_2_route,flow/route.tcl)
 	@cat $(BUILD)/reports/route_summary.txt
 
-$(BUILD)/5_2_route.spef: export DB = $(BUILD)/5_2_route.odb
-$(BUILD)/5_2_route.spef: export SPEF = $(BUILD)/5_2_route.spef
-$(BUILD)/5_2_route.spef: $(HASHES)/route_extract
+ROUTE_SPEFS = $(addprefix $(BUILD)/5_2_route,.spef _slow.spef _typ.spef _fast.spef)
+$(ROUTE_SPEFS): export DB = $(BUILD)/5_2_route.odb
+$(ROUTE_SPEFS): export SPEF = $(BUILD)/5_2_route.spef
+$(ROUTE_SPEFS) &: $(HASHES)/route_extract
 	$(call openroad_stage,5_2_route_extract,flow/extract.tcl)
 
 $(BUILD)/5_3_eco_timing.odb: $(HASHES)/eco_timing
@@ -88,9 +89,10 @@ $(BUILD)/5_3_eco_timing.odb: $(HASHES)/eco_timing
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(HASHES)/finish
 	$(call openroad_stage,6_finish,flow/finish.tcl)
 
-$(BUILD)/6_final.spef: export DB = $(BUILD)/6_final.odb
-$(BUILD)/6_final.spef: export SPEF = $(BUILD)/6_final.spef
-$(BUILD)/6_final.spef: $(HASHES)/final_extract
+FINAL_SPEFS = $(addprefix $(BUILD)/6_final,.spef _slow.spef _typ.spef _fast.spef)
+$(FINAL_SPEFS): export DB = $(BUILD)/6_final.odb
+$(FINAL_SPEFS): export SPEF = $(BUILD)/6_final.spef
+$(FINAL_SPEFS) &: $(HASHES)/final_extract
 	$(call openroad_stage,6_final_extract,flow/extract.tcl)
 
 $(BUILD)/reports/final_report.txt: $(HASHES)/final_report

@@ -1,4 +1,4 @@
-set fast_libs [list $stdcell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+set fast_libs [list $stdcell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
 # signals may climb to topmetal1, the only vertical layer over the srams; clocks stay below it
 set signal_layers $min_routing_layer-$max_routing_layer
 set clock_layers Metal2-Metal5
@@ -225,4 +225,29 @@ proc shorten_rebuffer_chains {block min_length} {
   }
   puts "rebuffer cells removed from chains of $min_length or more: [llength $names]"
   return [llength $names]
+}
+
+# worst slew at the clock pins of every register, gate, buffer and macro, over the corners loaded
+proc report_clock_pin_slew {stage file} {
+  set handle [open $file a]
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set count 0
+  foreach net [clock_nets [port_clock_nets [ord::get_db_block]]] {
+    foreach iterm [clock_sinks $net] {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      incr count
+      if {$slew > 0.150} {
+        incr over
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  puts $handle [format "%s clock_pins %d worst_slew_ns %.3f at %s, over 0.150 ns %d" $stage $count $worst $worst_pin $over]
+  close $handle
 }

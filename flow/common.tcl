@@ -205,3 +205,63 @@ proc upsize_slew_violators {} {
   }
   puts "upsized $resized drivers of slew violations"
 }
+
+# the platform's wire and layer rc, with sign-off's cut resistances and each corner's capacitance scale;
+# a session with one corner gets the slow figures
+proc set_corner_rc {corners} {
+  set handle [open $::rc_script]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach corner $corners {
+    set scale [dict get $::corner_cap_scale $corner]
+    set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach line $lines {
+      set line [string trim $line]
+      if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $line -> layer ohms farads]} {
+        set_layer_rc {*}$corner_args -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+      } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)$} $line -> kind ohms farads]} {
+        set_wire_rc {*}$corner_args -$kind -resistance $ohms -capacitance [expr {$farads * $scale}]
+      } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)$} $line -> via ohms]} {
+        continue
+      } elseif {$line ne "" && ![string match "#*" $line]} {
+        error "unread line in $::rc_script: $line"
+      }
+    }
+    dict for {layer ohms} $::cut_resistances {
+      if {$layer ne "Cont"} {
+        set_layer_rc {*}$corner_args -via $layer -resistance [expr {$ohms / 1000.0}]
+      }
+    }
+  }
+}
+
+# spef of each corner from one extraction, with the capacitance unit scaled as sign-off scales it
+proc corner_spef {spef corner} {
+  return "[file rootname $spef]_$corner.spef"
+}
+
+proc write_corner_spefs {spef} {
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  foreach corner [dict keys $::corner_cap_scale] {
+    set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $::corner_cap_scale $corner] PF"]
+    if {$scaled eq $text && [dict get $::corner_cap_scale $corner] != 1.0} {
+      error "no *C_UNIT 1 PF line in $spef"
+    }
+    set handle [open [corner_spef $spef $corner].tmp w]
+    puts -nonewline $handle $scaled
+    close $handle
+    file rename -force [corner_spef $spef $corner].tmp [corner_spef $spef $corner]
+  }
+}
+
+proc read_corner_spefs {spef corners} {
+  foreach corner $corners {
+    set file [corner_spef $spef $corner]
+    if {![file exists $file]} {
+      error "missing $file"
+    }
+    read_spef -corner $corner $file
+  }
+}

@@ -3,15 +3,20 @@ set thread_count 8
 
 # kit views
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set stdcell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+# the platform's copy of the cell timing views, which sign-off reads too; the kit's own copy is a later revision
+set stdcell_lib_dir $platform_dir/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set sram_lef $sram_dir/lef/$sram_master.lef
-set slow_libs [list $stdcell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set slow_libs [list $stdcell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib]
 set func_sdc constraints/tsm_func.sdc
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+# sign-off extracts with these cut resistances (ohm) and scales the capacitance by corner
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # synthesis
 set clock_gate_cell sg13g2_slgcp_1
@@ -60,7 +65,7 @@ set scan_stripe 20.0
 set core_chains 8
 set chain_balance_pct 10
 set port_buffer sg13g2_buf_4
-set setup_slack_margin 0.0
+set setup_slack_margin 0.1
 set slew_margin_pct 20
 set cap_margin_pct 10
 set max_utilization 0.75

@@ -10,7 +10,7 @@ set_thread_count $thread_count
 read_corner_views
 read_db $build/3_place.odb
 read_constraints $func_sdc
-source $rc_script
+set_corner_rc {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
@@ -26,6 +26,24 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -distance_between_buffers 100 -repair_clock_nets -balance_levels
+
+# the tree builder hangs a few sinks on branch points a millimetre away; repeaters on every clock
+# wire longer than 600 um keep those pins within 150 ps at the typical corner, while shorter
+# repeater spacing (150 and 400 um tried on placement parasitics) spreads the register arrivals
+set clock_wire_length 600
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $clock_wire_length
+set upsized 0
+foreach net [clock_nets [port_clock_nets $block]] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_8
+      incr upsized
+    }
+  }
+}
+puts "clock repeaters upsized to sg13g2_buf_8: $upsized"
 
 # the tree builder can leave a branch point of a gated tree over the limit; its loads are
 # split by position into groups of eight, each behind a buffer at the group's centre
@@ -110,6 +128,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 report_clock_latency > $reports/cts_latency.rpt
 report_clock_skew -setup > $reports/cts_skew.rpt
+report_clock_pin_slew cts $reports/clock_slew.txt
 
 write_db $build/4_1_cts.odb.tmp
 file rename -force $build/4_1_cts.odb.tmp $build/4_1_cts.odb

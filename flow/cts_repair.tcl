@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # port budgets follow the tree once it is built
 set ::clock_tree_built 1
 read_constraints $func_sdc
-source $rc_script
+set_corner_rc {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 report_corner_slack cts $summary
@@ -56,8 +56,9 @@ unset_case_analysis $test_controls
 repair_design
 set_case_analysis 0 $test_controls
 
-# setup first, then hold with margin at both corners
-set setup_margin 0.05
+# setup first, then hold with margin at both corners; the setup margin leaves room for what routing
+# takes, about 0.24 ns from global to detailed route in run f01
+set setup_margin 0.2
 set hold_margin 0.08
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 report_corner_slack cts_setup_repair $summary

@@ -11,10 +11,8 @@ read_db $build/6_final.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $func_sdc
-source $rc_script
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final.spef
-}
+set_corner_rc {slow fast}
+read_corner_spefs $build/6_final.spef {slow fast}
 
 report_corner_slack final $summary
 report_corner_paths $reports/final_paths.rpt

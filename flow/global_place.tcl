@@ -8,7 +8,7 @@ set_thread_count $thread_count
 read_libraries
 read_db $build/2_2_pdn.odb
 read_constraints $func_sdc
-source $rc_script
+set_corner_rc slow
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 set bands [floorplan_bands]
@@ -35,6 +35,10 @@ foreach inst [sram_instances $block] {
 }
 
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+
+# registers that belong beside fixed pins; detailed placement legalizes them with the rest
+source flow/anchors.tcl
+anchor_registers $block $bands
 global_connect
 
 # scan chains by location

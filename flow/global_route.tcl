@@ -11,7 +11,7 @@ read_db $build/4_3_cts_repair.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $func_sdc
-source $rc_script
+set_corner_rc {slow fast}
 
 # metal2 and metal3 carry the pin escapes, so they are held back most
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -25,7 +25,7 @@ report_corner_slack global_route $summary
 
 # long nets between the channels detour around the srams, so their drivers are repaired with
 # global-route parasitics, and the nets that change are routed again
-set setup_margin 0.05
+set setup_margin 0.25
 set hold_margin 0.05
 global_route -start_incremental
 repair_design

@@ -9,7 +9,7 @@ read_db $build/3_1_global_place.odb
 read_constraints $func_sdc
 # scan_en is left free here, or repair skips its net as a constant and shift paths get no repair
 unset_case_analysis [get_ports scan_en]
-source $rc_script
+set_corner_rc slow
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 

@@ -7,7 +7,7 @@ set_thread_count $thread_count
 read_libraries
 read_db $build/3_place.odb
 read_constraints $func_sdc
-source $rc_script
+set_corner_rc slow
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 

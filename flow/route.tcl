@@ -10,7 +10,7 @@ read_db $build/5_1_global_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $func_sdc
-source $rc_script
+set_corner_rc {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set route_args [list -output_drc $reports/route_drc.rpt \

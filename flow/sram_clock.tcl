@@ -9,7 +9,7 @@ read_corner_views
 read_db $build/4_1_cts.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
-source $rc_script
+set_corner_rc {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -19,7 +19,7 @@ proc add_clock_buffer {name cell x y input} {
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return $output
@@ -70,7 +70,7 @@ while {[set offset [sram_offset slow]] > $offset_high} {
   }
   set cell [expr {$offset - $offset_high > 0.25 ? [lindex $delay_cells 0] : [lindex $delay_cells 1]}]
   insert_buffer -load_pins [get_pins sram_clock_trunk/A] -buffer_cell $cell \
-    -location [list $spine_x $band_y] -buffer_name sram_clock_delay$step -net_name sram_clock_delay$step
+    -location [list $spine_x $band_y] -buffer_name sram_clock_delay$step -net_name sram_clock_delay_net$step
   detailed_placement
   estimate_parasitics -placement
 }
