@@ -1,11 +1,12 @@
-include = ["signoff/tsm.limits.toml", "signoff/tsm_power.toml"]
-design = "design.json"
+# variant base or eco (-D variant=eco), each with its own build folder and design file
+include = ["signoff/tsm.limits.toml", "signoff/tsm_power.toml", "signoff/tsm_$variant.toml"]
+design = "$design"
 
 # 3.5 mm2 of core with 35,000 cells and eight SRAMs; every tool time-out is multiplied by this
 patience = 4
 
 [vars]
-build = "build/tsm"
+variant = "base"
 
 [files]
 synth = "$build/1_synth.v"
@@ -15,7 +16,7 @@ gds = "$build/6_final.gds"
 # the committed feed points follow the power grid that the flow builds
 [[rebuilt]]
 committed = "signoff/tsm_power.toml"
-built = "$build/tsm_power.toml"
+built = "$grid_build/tsm_power.toml"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
