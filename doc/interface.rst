@@ -427,7 +427,71 @@ Scan
 With ``scan_mode`` high, both reset synchronizers pass their reset pins
 straight through, and the SRAMs take no access. With ``scan_en`` high every
 register shifts, chain *k* from ``scan_in`` bit *k* to ``scan_out`` bit *k*.
-Both are 0 in functional operation.
+Both are 0 in functional operation. ``scan_mode`` may also be raised with
+``scan_en`` low and traffic running, with the outcome given below.
+
+Scan mode in functional operation
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``scan_mode`` can be raised while ``scan_en`` stays low, for example before
+and after a scan load, with traffic on the links. Every register then works
+as in functional operation. Words, packets and ``link_sync`` are taken, fill
+counts advance, and crossings are closed, read and sent as usual. Two things
+differ. A domain is in reset in exactly the cycles in which its reset pin is
+low, so the first input taken after a release is that of the first cycle
+with the pin high. The SRAMs take no access.
+
+The buffer accesses are made at the following rising edges of ``core_clk``,
+with phases and crossings counted at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Access
+     - Edge
+   * - write of a word presented in phase 0 of crossing *n*
+     - end of phase 2 of crossing *n*
+   * - write of a word presented in phase 1 of crossing *n*
+     - end of phase 0 of crossing *n* + 1
+   * - close of crossing *x*
+     - end of phase 1 of crossing *x* + 13
+   * - read of slot 0 for the read in crossing *n*
+     - end of phase 1 of crossing *n*
+   * - read of slot 1 for the read in crossing *n*
+     - end of phase 2 of crossing *n*
+
+An access is not made when ``scan_mode`` is high in the cycle that its edge
+ends. Reads that are marked empty are made all the same.
+
+Each slot is one SRAM word, shared by the crossings 256 apart on its link. It
+holds a word (position, angle, quality and late flag) or an empty mark. A
+write stores the word in the slot that the fill count gives it, and a close
+stores an empty mark in the first free slot of its crossing, if there is one.
+A write that is not made loses its word, but the slot stays taken, so the
+next word of that crossing goes to the next slot. A close that is not made
+still frees the fill count. In both cases the slot keeps what was last
+written to it for a crossing 256, or a multiple of 256, earlier. A slot that
+has not been written since the last resynchronization holds an undefined
+value.
+
+A crossing is read from what its slots hold. Slot 0 is present when it holds
+a word, and slot 1 when both slots hold words. In normal operation this is
+the rule of `Reading and output`_. Port B keeps the word of its last read, so
+a read that is not made gives its slot the word of the last read made on that
+link. That is slot 1 of the crossing read before, or slot 0 of the same
+crossing when only the slot-1 read is missed.
+
+A crossing read in this way is ghost-cancelled, ranked and sent like any
+other, with its own tag, and its winners take part in the next crossing's
+out-of-time compare. Its output is undefined when one of its present slots,
+or slot 0 of a link, holds an undefined value. Its winners are then
+undefined too, so the output of the next crossing is undefined when that
+crossing has present segments and ``oot_enable`` is 1, and so on. Every
+other output, before, during and after the window, is as this page gives it.
+An undefined output leaves ``trk_valid`` undefined in phase 0 of the
+crossing in which it is presented, and ``trk_data`` and ``trk_sector`` in all
+three phases. ``trk_valid`` is 0 in phases 1 and 2.
 
 Requests that meet
 ------------------

@@ -6,6 +6,8 @@ OUTPUTS = 8
 WINNERS = 2
 MAX_LATENESS = 11
 MIN_OFFSET = 16
+BUFFER_CROSSINGS = 256
+CLOSE_DISTANCE = 13
 
 # edges from the cycle that computes the slot-0 read address, phase 0 of the read crossing
 READ_EDGE = 1
@@ -107,6 +109,20 @@ class Segment:
         return cls(link, slot, word & 0xFFF, signed_angle(word >> 12), (word >> 21) & 0xF,
                    word_late(word))
 
+    @classmethod
+    def from_stored(cls, link, slot, stored):
+        return cls(link, slot, stored & 0xFFF, signed_angle(stored >> 12), (stored >> 21) & 0xF,
+                   (stored >> 25) & 1)
+
+
+# a buffer slot holds {present, late, quality, angle, position}, and a close writes 0
+def stored_word(word):
+    return 1 << 26 | word_late(word) << 25 | (word & 0x1FFFFFF)
+
+
+def stored_present(stored):
+    return (stored >> 26) & 1
+
 
 def in_window(first, second, config):
     position_difference = abs(first.common(config.neighbour) - second.common(config.neighbour))
@@ -202,6 +218,8 @@ class _Read:
     start: int
     crossing: int
     resync: bool
+    offset: int = 0
+    slot0: list = field(default_factory=list)
 
 
 class TsmModel:
@@ -210,9 +228,13 @@ class TsmModel:
         self.cycle = 0
         self.stats = {"present": 0, "cancelled": 0, "dropped": 0, "lost": 0, "filed": 0,
                       "full": 0, "late": 0, "too_late": 0, "packets": 0, "resyncs": 0,
-                      "offset_changes": 0, "sent": 0}
+                      "offset_changes": 0, "sent": 0, "unwritten": 0, "unread": 0, "undefined": 0}
         self.sent = []
         self.crossing = 0
+
+        # SRAM contents and the port B output survive a reset, and None stands for an unknown value
+        self.memory = [[None] * (2 * BUFFER_CROSSINGS) for _ in range(LINKS)]
+        self.port_b = [None] * LINKS
         self._reset_state()
         self.first_stage = 0
         self.second_stage = 0
@@ -224,7 +246,9 @@ class TsmModel:
         self.era_start = self.crossing
         self.config = Config()
         self.history = []
-        self.buffer = {}
+        self.fill = {}
+        self.outside = set()
+        self.writes = []
         self.crossing_bx = {}
         self.read = None
         self.last_read_offset = self.config.offset
@@ -236,6 +260,7 @@ class TsmModel:
         self.out_valid = 0
         self.out_sector = 0
         self.out_dont_care = False
+        self.out_unknown = False
         self.out_pulse = None
 
     # count of the next cycle, as the block will take it
@@ -252,7 +277,13 @@ class TsmModel:
                 return before
         return self.config
 
+    def _address(self, crossing, slot):
+        return (crossing - self.era_start) % BUFFER_CROSSINGS * 2 + slot
+
     def _output(self):
+        if self.out_unknown:
+            return CycleOutput(list(self.out_words), self.out_valid, self.out_sector, care_words=0,
+                               care_valid=0, care_sector=0)
         if self.out_dont_care:
             return CycleOutput(list(self.out_words), self.out_valid, self.out_sector, care_words=0,
                                care_sector=0)
@@ -278,6 +309,7 @@ class TsmModel:
             self._reset_state()
             return CycleOutput([0] * OUTPUTS, 0, 0)
         output = self._output()
+        self.out_unknown = False
 
         # synchronization
         resync = False
@@ -292,7 +324,10 @@ class TsmModel:
             self.phase = 0
             self.bx = 0
             self.era_start = self.crossing
-            self.buffer = {}
+            self.fill = {}
+            self.outside = set()
+            self.writes = []
+            self.memory = [[None] * (2 * BUFFER_CROSSINGS) for _ in range(LINKS)]
             self.read = None
             self.winners = []
             self.loads = {edge: load for edge, load in self.loads.items() if edge <= cycle}
@@ -308,19 +343,36 @@ class TsmModel:
         if self.phase < 2:
             for link in range(LINKS):
                 if inputs.link_valid >> link & 1:
-                    self._file(link, inputs.link_data[link])
+                    self._file(link, inputs.link_data[link], cycle)
         elif inputs.link_valid & 1:
             self.stats["packets"] += 1
             before = self.config
             self.config = apply_packet(self.config, inputs.link_data[0])
             self.history.append((cycle, before, self.config))
 
-        # buffer reads
+        # buffer reads, slot 0 at the edge that ends phase 1 and slot 1 at the next
         if self.phase == 0:
             self.read = _Read(cycle, self.crossing, resync)
+        elif self.phase == 1 and self.read is not None:
+            self.read.offset = self._config_before(self.read.start - 1).offset
+            self._read_port(self.read.crossing - self.read.offset, 0, inputs.scan_mode)
+            self.read.slot0 = list(self.port_b)
         elif self.phase == 2 and self.read is not None:
-            self._finish_read(self.read, cycle)
+            self._read_port(self.read.crossing - self.read.offset, 1, inputs.scan_mode)
+            self._finish_read(self.read, self.read.slot0, list(self.port_b))
             self.read = None
+
+        # close of the crossing 13 back, at the edge that ends phase 1
+        if self.phase == 1:
+            self._close(self.crossing - CLOSE_DISTANCE, cycle)
+
+        # port A writes at the end of this cycle, after the reads of the same edge
+        for edge, link, address, value in [write for write in self.writes if write[0] == cycle]:
+            if inputs.scan_mode:
+                self.stats["unwritten"] += 1
+            else:
+                self.memory[link][address] = value
+        self.writes = [write for write in self.writes if write[0] > cycle]
 
         # output register edge
         if self.flush_edge == cycle:
@@ -329,12 +381,13 @@ class TsmModel:
             self.out_dont_care = True
             self.out_pulse = None
         elif cycle in self.loads:
-            words, valid, sector, read_edge, crossing = self.loads.pop(cycle)
+            words, valid, sector, read_edge, crossing, known = self.loads.pop(cycle)
             self.out_words = words
             self.out_valid = valid
             self.out_sector = sector
-            self.out_dont_care = False
-            self.out_pulse = (read_edge, crossing)
+            self.out_dont_care = not known
+            self.out_unknown = not known
+            self.out_pulse = (read_edge, crossing) if known else None
         else:
             self.out_valid = 0
             self.out_pulse = None
@@ -346,7 +399,7 @@ class TsmModel:
             self.crossing += 1
         return output
 
-    def _file(self, link, word):
+    def _file(self, link, word, cycle):
         if word_late(word):
             self.stats["late"] += 1
             return
@@ -355,17 +408,40 @@ class TsmModel:
             self.stats["too_late"] += 1
             return
         target = self.crossing - distance
-        if target < self.era_start:
-            return
-        slots = self.buffer.setdefault((link, target), [])
-        if len(slots) < 2:
-            slots.append(word)
-            self.stats["filed"] += 1
-        else:
+        slot = self.fill.get((link, target), 0)
+        if slot >= 2:
             self.stats["full"] += 1
+            return
+        self.fill[(link, target)] = slot + 1
 
-    def _finish_read(self, read, cycle):
-        offset = self._config_before(read.start - 1).offset
+        # a word for a crossing before the resynchronization is never read, but it takes a slot
+        if target < self.era_start:
+            self.outside.add((link, target))
+            value = None
+        else:
+            self.stats["filed"] += 1
+            value = stored_word(word)
+        self.writes.append((cycle + 2, link, self._address(target, slot), value))
+
+    def _close(self, crossing, cycle):
+        for link in range(LINKS):
+            slot = self.fill.pop((link, crossing), 0)
+            if (link, crossing) in self.outside:
+                self.outside.discard((link, crossing))
+                for index in range(2):
+                    self.writes.append((cycle, link, self._address(crossing, index), None))
+            elif slot < 2:
+                self.writes.append((cycle, link, self._address(crossing, slot), 0))
+
+    def _read_port(self, crossing, slot, scan_mode):
+        if scan_mode:
+            self.stats["unread"] += 1
+            return
+        for link in range(LINKS):
+            self.port_b[link] = self.memory[link][self._address(crossing, slot)]
+
+    def _finish_read(self, read, slot0, slot1):
+        offset = read.offset
         if read.resync or offset != self.last_read_offset:
             if not read.resync:
                 self.stats["offset_changes"] += 1
@@ -377,34 +453,43 @@ class TsmModel:
 
         target = read.crossing - offset
         segments = []
+        known = True
         if not empty:
             for link in range(LINKS):
-                for slot, word in enumerate(self.buffer.get((link, target), [])):
-                    segments.append(Segment.from_word(link, slot, word))
-            for link in range(LINKS):
-                self.buffer.pop((link, target - 20), None)
+                if slot0[link] is None:
+                    known = False
+                elif stored_present(slot0[link]):
+                    segments.append(Segment.from_stored(link, 0, slot0[link]))
+                    if slot1[link] is None:
+                        known = False
+                    elif stored_present(slot1[link]):
+                        segments.append(Segment.from_stored(link, 1, slot1[link]))
 
         config = self._config_before(read.start)
-        if segments and config.compare_fields() != self.config.compare_fields():
+        if self.winners is None and segments and (config.oot_enable or self.config.oot_enable):
+            known = False
+        if known and segments and config.compare_fields() != self.config.compare_fields():
             outcomes = set()
             for ghost_config in (config, self.config):
                 for oot_config in (config, self.config):
                     for rank_config in (config, self.config):
-                        result = evaluate_crossing(segments, self.winners, ghost_config, 0, self.winner_count,
-                                                   oot_config, rank_config)
+                        result = evaluate_crossing(segments, self.winners or [], ghost_config, 0,
+                                                   self.winner_count, oot_config, rank_config)
                         outcomes.add((tuple(result.words), result.valid, result.sector,
                                       tuple(repr(winner) for winner in result.winners)))
             if len(outcomes) > 1:
                 raise AmbiguousRead(f"a packet changes the outcome of the crossing read in cycle {read.start}")
 
         tag = self.crossing_bx.get(target, 0) & 0xF
-        result = evaluate_crossing(segments, self.winners, config, tag, self.winner_count)
+        result = evaluate_crossing(segments, self.winners or [], config, tag, self.winner_count)
         for key in ("present", "cancelled", "dropped", "lost"):
             self.stats[key] += result.stats[key]
-        self.winners = result.winners
+        self.winners = result.winners if known else None
         if not empty:
             self.sent.append(target)
             self.stats["sent"] += 1
+        if not known:
+            self.stats["undefined"] += 1
         sent_crossing = target if not empty else -1
         self.loads[read.start + LOAD_EDGE] = (result.words, result.valid, result.sector,
-                                              read.start + READ_EDGE, sent_crossing)
+                                              read.start + READ_EDGE, sent_crossing, known)

@@ -615,12 +615,33 @@ def pairs():
     return scenario
 
 
+# scan_mode windows in mid-traffic, after every buffer slot has been written
+def scan():
+    scenario = Scenario("scan", 9, Traffic(lateness=(1,), wrong=0.0, late=0.0))
+    start(scenario)
+    scenario.packets_now([packet(1, 20), packet(2, 12 | 6 << 12)])
+
+    # two words a crossing on every link, so that every slot holds a known word
+    scenario.crossings(270)
+    scenario.traffic = Traffic(density=0.6)
+    scenario.crossings(20)
+
+    # windows by start phase and length in cycles
+    windows = [(1, 1), (1, 2), (1, 4), (0, 1), (2, 1), (2, 2), (0, 3), (1, 13), (2, 7), (0, 45), (1, 3)]
+    for phase, length in windows:
+        scenario.to_phase(phase)
+        scenario.cycles(length, scan_mode=1)
+        scenario.crossings(28)
+    scenario.drain()
+    return scenario
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args()
     builders = {"workload": workload, "orbit": orbit, "positions": positions, "config": config,
-                "resets": resets, "offset": offset, "resync": resync, "pairs": pairs}
+                "resets": resets, "offset": offset, "resync": resync, "pairs": pairs, "scan": scan}
     for name, builder in builders.items():
         if arguments.names and name not in arguments.names:
             continue
