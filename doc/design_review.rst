@@ -69,14 +69,16 @@ First review
      - The late flag is subtracted from the lateness and from the quality. A
        word of quality 0 is dropped, and one of lateness 0 goes to the next
        crossing (see S2).
-     - bench of the ``eco`` revision, not built yet
+     - ``eco`` bench runs ``eco_late`` (lateness 0 to 12, quality 0, 1 and 15,
+       next crossing empty, half full and full) and ``eco_config``
    * - R8
      - The flop that the late-segment change adds could land on a clock leaf
        that already has eight sinks.
      - minor
      - The control word has a clock gate and leaf of its own, with two sinks.
-     - ``eco`` run, frozen clock tree and fanout checks, not built yet; the
-       control leaves have one sink each after the base tree (run f01)
+     - sign-off of the ``eco`` revision (frozen clock tree and fanout
+       checks); the control leaves have one sink each after the base tree
+       (run f01)
    * - R9
      - At offset 16 a close and a read could meet on one address.
      - minor
@@ -129,7 +131,8 @@ Second review
      - Lateness 0 less the late flag files the word under the next crossing.
        The reads of both slots come at earlier edges than any write to them,
        so offset 255 stays allowed.
-     - bench of the ``eco`` revision at offset 255, not built yet
+     - ``eco`` bench run ``eco_offset`` (140 late words filed for crossing
+       *b* + 1 at offset 255 while reads run)
    * - S3
      - A resynchronization that shortens the current crossing loaded the next
        crossing's words over one already in the sort pipeline, and a mixed
