@@ -20,6 +20,11 @@ FINAL_EXTRACT_INPUTS = $(COMMON) flow/extract.tcl $(BUILD)/6_final.odb
 FINAL_REPORT_INPUTS = $(BACKEND) flow/final_report.tcl $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef
 GDS_INPUTS = flow/gds.py $(BUILD)/6_final.def $(GDS_LEFS) $(GDS_CELLS)
 
+# the routed block without its fill, for the records and the README
+$(BUILD)/layout_final.png: $(BUILD)/6_final.def scripts/render_layout.py
+	$(PYTHON) scripts/render_layout.py $< $@ $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
 .PHONY: cts sram_clock cts_repair global_route route eco_timing finish final_report gds signoff
 
 cts: $(BUILD)/4_1_cts.odb
@@ -109,7 +114,7 @@ $(BUILD)/6_final.gds: $(HASHES)/gds
 	echo "6_gds $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 
 # every stage from the checkout to GDS, then the sign-off command and the project's own checks
-signoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_report.txt $(BUILD)/tsm_power.toml
+signoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_report.txt $(BUILD)/tsm_power.toml $(BUILD)/layout_final.png
 	@status=0; \
 	signoff run signoff/tsm.toml || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1;) \

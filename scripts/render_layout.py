@@ -38,8 +38,9 @@ def main():
     canvas = picture.create_cell("picture")
     layer = {name: picture.layer(index + 1, 0, name) for index, name in enumerate(STYLE)}
     canvas.shapes(layer["die"]).insert(top.bbox())
+    # fill cells would hide the placement of a routed block
     for inst in top.each_inst():
-        if inst.cell.name.startswith("VIA"):
+        if inst.cell.name.startswith(("VIA", "sg13g2_fill", "sg13g2_decap")):
             continue
         kind = "srams" if inst.cell.name == SRAM else "cells"
         outline = inst.bbox()
