@@ -1,7 +1,8 @@
 set fast_libs [list $stdcell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
-# signals may climb to topmetal1, the only vertical layer over the srams; clocks stay below it
+# topmetal1 is the only vertical layer over the srams; a clock wire held below it detoured around a
+# sram row and reached 276 ps of slew at typical in run f02
 set signal_layers $min_routing_layer-$max_routing_layer
-set clock_layers Metal2-Metal5
+set clock_layers Metal2-TopMetal1
 
 proc read_corner_views {} {
   foreach lef [list $::tech_lef $::cell_lef $::sram_lef] {

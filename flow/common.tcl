@@ -170,10 +170,11 @@ proc check_constraints {} {
   }
 }
 
-# repair_design leaves slew misses at some sram inputs; a stronger driver of the same function mends them
-proc upsize_slew_violators {} {
+# repair_design leaves slew misses at some sram inputs, and after routing it would buffer nets whose
+# antenna diodes it counts as loads; a stronger driver of the same function mends these misses
+proc upsize_violators {check} {
   utl::redirectStringBegin
-  report_check_types -max_slew -violators
+  report_check_types -$check -violators
   set report [utl::redirectStringEnd]
   set drivers {}
   foreach line [split $report "\n"] {
@@ -181,7 +182,7 @@ proc upsize_slew_violators {} {
       continue
     }
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
-      error "unread slew report line: $line"
+      error "unread $check report line: $line"
     }
     set net [get_nets -of_objects [get_pins $name]]
     foreach driver [get_pins -of_objects $net -filter "direction == output"] {
@@ -203,7 +204,7 @@ proc upsize_slew_violators {} {
       }
     }
   }
-  puts "upsized $resized drivers of slew violations"
+  puts "upsized $resized drivers of $check violations"
 }
 
 # the platform's wire and layer rc, with sign-off's cut resistances and each corner's capacitance scale;

@@ -20,11 +20,12 @@ foreach iterm [sram_clock_pins $block] {
   $iterm disconnect
 }
 
-# leaves of eight sinks at most, since the library's fanout limit of 8 binds the tree too
+# leaves of eight sinks at most, since the library's fanout limit of 8 binds the tree too; at a
+# cluster diameter of 100 um a south readout register joined a north leaf (0.67 ns late in run f02)
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets -balance_levels
 
 # the tree builder hangs a few sinks on branch points a millimetre away; repeaters on every clock

@@ -90,16 +90,13 @@ proc route_changes {block before reports round} {
   check_antennas -report_file $reports/eco_antennas.rpt
 }
 
-# extraction in the session, with sign-off's cut resistances and corner scales, read back for timing
-dict for {layer ohms} $cut_resistances {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 nominal
-proc extract_in_session {build round} {
-  extract_parasitics -ext_model_file $::rcx_rules
+# extraction of the state so far in a process of its own, since extract_parasitics drops the router's
+# patches from the database that it runs on; the corner files are read back here
+proc extract_round {build round} {
+  set db $build/5_3_eco_round$round.odb
   set spef $build/5_3_eco_round$round.spef
-  write_spef $spef
-  write_corner_spefs $spef
+  write_db $db
+  exec env DB=$db SPEF=$spef BUILD=$build openroad -exit -no_init flow/extract.tcl >@ stdout 2>@ stderr
   read_corner_spefs $spef {slow fast}
 }
 
@@ -112,26 +109,36 @@ lappend repair_dont_use sg13g2_dlh* sg13g2_dll*
 set_dont_use $repair_dont_use
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
-repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+upsize_violators max_slew
+upsize_violators max_capacitance
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
 global_connect
 detailed_placement
 check_placement -verbose -report_file_name $reports/eco_timing_placement.rpt
 route_changes $block $before $reports 1
-extract_in_session $build 1
+extract_round $build 1
 report_corner_slack eco_round1 $summary
 
-# round 2 only where the extracted lead left the window
-set changes 0
+# round 2 only where the extraction shows the lead out of its window or a miss that the new nets,
+# timed unrouted in round 1, brought
 set before [net_signatures $block]
 global_route -start_incremental
 set changes [trim_sram_lead 2]
-if {$changes} {
+set missed 0
+foreach corner {slow fast} {
+  foreach side {max min} {
+    if {[corner_slack $corner $side] < 0} {
+      set missed 1
+    }
+  }
+}
+if {$changes || $missed} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
   detailed_placement
   route_changes $block $before $reports 2
-  extract_in_session $build 2
+  extract_round $build 2
   report_corner_slack eco_round2 $summary
 } else {
   global_route -end_incremental
@@ -142,7 +149,7 @@ foreach corner {slow fast} {
   puts $handle [format "%s register_mean_ns %.3f sram_mean_ns %.3f offset_ns %.3f" $corner \
     [mean_clock_arrival core_clk $corner] [sram_arrival $corner] [sram_offset $corner]]
 }
-puts $handle "second_round_changes $changes"
+puts $handle "second_round_lead_changes $changes misses_after_round1 $missed"
 close $handle
 
 write_db $build/5_3_eco_timing.odb.tmp

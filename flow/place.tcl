@@ -24,7 +24,7 @@ foreach port {scan_en scan_mode} {
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_slack_margin -repair_tns 100
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
-upsize_slew_violators
+upsize_violators max_slew
 global_connect
 
 # soft and partial blockages only guide global placement; the detailed placer would treat them as hard
