@@ -172,7 +172,8 @@ proc check_constraints {} {
 
 # repair_design leaves slew misses at some sram inputs, and after routing it would buffer nets whose
 # antenna diodes it counts as loads; a stronger driver of the same function mends these misses
-proc upsize_violators {check} {
+# driver pins of the nets that miss a slew or capacitance limit
+proc violator_drivers {check} {
   utl::redirectStringBegin
   report_check_types -$check -violators
   set report [utl::redirectStringEnd]
@@ -186,8 +187,16 @@ proc upsize_violators {check} {
     }
     set net [get_nets -of_objects [get_pins $name]]
     foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      dict set drivers [get_full_name $driver] 1
     }
+  }
+  return [dict keys $drivers]
+}
+
+proc upsize_violators {check} {
+  set drivers {}
+  foreach pin [violator_drivers $check] {
+    dict set drivers [get_full_name [get_cells -of_objects [get_pins $pin]]] 1
   }
   set resized 0
   foreach name [dict keys $drivers] {
@@ -205,6 +214,21 @@ proc upsize_violators {check} {
     }
   }
   puts "upsized $resized drivers of $check violations"
+}
+
+# a strong buffer right after the driver of each net that still misses, for the few long routed nets
+# that upsizing leaves
+proc buffer_violators {check} {
+  set inserted 0
+  foreach pin [violator_drivers $check] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+    lassign [$inst getLocation] x y
+    incr inserted
+    insert_buffer -net $net -buffer_cell sg13g2_buf_16 -location [list [microns $x] [microns $y]] \
+      -buffer_name ${check}_buffer$inserted -net_name ${check}_net$inserted
+  }
+  puts "buffered $inserted nets of $check violations"
 }
 
 # the platform's wire and layer rc, with sign-off's cut resistances and each corner's capacitance scale;

@@ -111,6 +111,8 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 upsize_violators max_slew
 upsize_violators max_capacitance
+buffer_violators max_slew
+buffer_violators max_capacitance
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
 global_connect
@@ -120,8 +122,8 @@ route_changes $block $before $reports 1
 extract_round $build 1
 report_corner_slack eco_round1 $summary
 
-# round 2 only where the extraction shows the lead out of its window or a miss that the new nets,
-# timed unrouted in round 1, brought
+# round 2 only where the extraction shows the lead out of its window, or a timing or electrical miss
+# that the new nets, timed unrouted in round 1, brought
 set before [net_signatures $block]
 global_route -start_incremental
 set changes [trim_sram_lead 2]
@@ -133,7 +135,12 @@ foreach corner {slow fast} {
     }
   }
 }
-if {$changes || $missed} {
+set electrical [llength [concat [violator_drivers max_slew] [violator_drivers max_capacitance]]]
+if {$changes || $missed || $electrical} {
+  upsize_violators max_slew
+  upsize_violators max_capacitance
+  buffer_violators max_slew
+  buffer_violators max_capacitance
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
   detailed_placement
@@ -149,7 +156,7 @@ foreach corner {slow fast} {
   puts $handle [format "%s register_mean_ns %.3f sram_mean_ns %.3f offset_ns %.3f" $corner \
     [mean_clock_arrival core_clk $corner] [sram_arrival $corner] [sram_offset $corner]]
 }
-puts $handle "second_round_lead_changes $changes misses_after_round1 $missed"
+puts $handle "second_round_lead_changes $changes timing_misses_after_round1 $missed electrical_misses_after_round1 $electrical"
 close $handle
 
 write_db $build/5_3_eco_timing.odb.tmp
