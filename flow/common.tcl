@@ -216,6 +216,31 @@ proc upsize_violators {check} {
   puts "upsized $resized drivers of $check violations"
 }
 
+# drivers whose output slew passes a bound, for paths that only another mode times: the readout reset
+# reaches every readout register straight from its pin in scan mode, through a tree that repair_design
+# sized for the slew limit alone (1.7 ns of slew, 0.08 ns late against its bound in run f03)
+proc upsize_slow_drivers {bound} {
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(sg13g2_(?:buf|inv|mux2))_(\d+)$} [$master getName] -> base strength]} {
+      continue
+    }
+    set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
+    if {[get_property $output slew_max_rise] < $bound && [get_property $output slew_max_fall] < $bound} {
+      continue
+    }
+    foreach stronger {2 4 8 16} {
+      if {$stronger > $strength * 2 && [llength [get_lib_cells -quiet */${base}_$stronger]]} {
+        replace_cell [get_cells [$inst getName]] ${base}_$stronger
+        incr resized
+        break
+      }
+    }
+  }
+  puts "upsized $resized drivers with output slew over $bound ns"
+}
+
 # a strong buffer right after the driver of each net that still misses, for the few long routed nets
 # that upsizing leaves
 proc buffer_violators {check} {

@@ -113,6 +113,7 @@ upsize_violators max_slew
 upsize_violators max_capacitance
 buffer_violators max_slew
 buffer_violators max_capacitance
+upsize_slow_drivers 1.0
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
 global_connect
