@@ -135,5 +135,7 @@ power-sources: $(BUILD)/tsm_power.toml
 	cp $< signoff/tsm_power.toml
 
 include flow/backend.mk
+include eco/eco.mk
+include flow/eco.mk
 include flow/handoff.mk
 include scripts/checks.mk

@@ -113,9 +113,11 @@ $(BUILD)/6_final.gds: $(HASHES)/gds
 	  || { tail -20 $(LOGS)/6_gds.log; exit 1; }; \
 	echo "6_gds $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 
-# every stage from the checkout to GDS, then the sign-off command and the project's own checks
+# every stage from the checkout to GDS, then the sign-off command and the project's own checks, for the base
+# and then for the eco revision built on its routed database
 signoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_report.txt $(BUILD)/tsm_power.toml $(BUILD)/layout_final.png
 	@status=0; \
 	signoff run signoff/tsm.toml || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1;) \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

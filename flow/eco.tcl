@@ -1,0 +1,484 @@
+source flow/config.tcl
+source flow/common.tcl
+source flow/backend.tcl
+
+set build $::env(BUILD)
+set base $::env(ECO_BASE)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $thread_count
+read_corner_views
+read_db $base/6_final.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_corner_rc {slow fast}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+set cell_count 0
+set cell_places {}
+proc add_cell {master name x y connections} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] eco_$name]
+  if {$inst eq "NULL"} {
+    error "cannot make eco_$name"
+  }
+  $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+  $inst setPlacementStatus PLACED
+  dict for {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  incr ::cell_count
+  return $inst
+}
+
+proc add_net {name} {
+  return [odb::dbNet_create $::block eco_${name}_net]
+}
+
+proc output_net {master name x y connections output} {
+  set net [add_net $name]
+  add_cell $master $name $x $y [dict merge $connections [list $output $net]]
+  return $net
+}
+
+# loads of a net other than scan inputs and the cells that this stage adds
+proc data_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match eco_* [[$iterm getInst] getName]]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in {SCD SCE}} {
+      continue
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+# the same, looking through buffers and inverters, as {pin inverted} pairs
+proc leaf_loads {net {inverted 0}} {
+  set leaves {}
+  foreach iterm [data_loads $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend leaves {*}[leaf_loads [[$inst findITerm X] getNet] $inverted]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      lappend leaves {*}[leaf_loads [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+    } else {
+      lappend leaves [list $iterm $inverted]
+    }
+  }
+  return $leaves
+}
+
+# registers that a pin reaches through combinational cells
+proc reached_registers {iterm} {
+  set found {}
+  set pending [list $iterm]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set inst [$current getInst]
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    if {[[$inst getMaster] isBlock] || [is_register $inst]} {
+      dict set found [$inst getName] 1
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend pending $load
+          }
+        }
+        foreach bterm [[$output getNet] getBTerms] {
+          dict set found "port [$bterm getName]" 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc reach_class {reached pattern} {
+  set accept [llength [lsearch -all -inline -regexp $reached $pattern]]
+  if {$accept == 0} {
+    return other
+  }
+  return [expr {$accept == [llength $reached] ? "accept" : "both"}]
+}
+
+# a gate that feeds the accept and other logic gets a copy for the accept side; returns the copy's pin
+# that stands for the given one
+set split_count 0
+proc split_gate {iterm pattern prefix} {
+  set inst [$iterm getInst]
+  set output ""
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal]} {
+      set output $pin
+    }
+  }
+  set accept_loads {}
+  foreach load [data_loads [$output getNet]] {
+    set class [reach_class [reached_registers $load] $pattern]
+    if {$class eq "both"} {
+      error "[$inst getName] and its load [[$load getInst] getName] both feed the accept and other logic"
+    }
+    if {$class eq "accept"} {
+      lappend accept_loads $load
+    }
+  }
+  incr ::split_count
+  lassign [$inst getLocation] x y
+  set connections {}
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      lappend connections [[$pin getMTerm] getName] [$pin getNet]
+    }
+  }
+  set name ${prefix}_split$::split_count
+  set net [output_net [[$inst getMaster] getName] $name [expr {$x / 1000.0}] [expr {$y / 1000.0}] $connections \
+    [[$output getMTerm] getName]]
+  move_loads $accept_loads $net
+  return [[$::block findInst eco_$name] findITerm [[$iterm getMTerm] getName]]
+}
+
+# data loads through buffers, leaving every buffer in place for the scan inputs it may also drive
+proc buffered_loads {net} {
+  set leaves {}
+  foreach iterm [data_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend leaves {*}[buffered_loads [[$inst findITerm X] getNet]]
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  return $leaves
+}
+
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [llength $loads]
+}
+
+# the routed base with its fill taken out; the router follows every change from here
+remove_fillers
+global_route -start_incremental
+set placements [dict create]
+foreach inst [$block getInsts] {
+  dict set placements [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+
+# late_enable, bit 2 of the control word, on the control word's clock leaf and ahead of ghost_enable in its
+# scan chain
+set ghost [find_inst {ghost_enable$_DFF_PN1_}]
+lassign [$ghost getLocation] gx gy
+# link 0's captured word is named after the configuration packet that it also carries
+proc captured_bit {link bit} {
+  if {$link == 0} {
+    return [find_inst "u_config.packet\\\[$bit\\\]\$_DFF_PN0_"]
+  }
+  return [find_inst "u_link\\\[$link\\\].u_write.captured_word\\\[$bit\\\]\$_DFF_PN0_"]
+}
+set packet_bit [pin_net [captured_bit 0 2] Q]
+set late_enable_net [odb::dbNet_create $block late_enable]
+set late_enable [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbpq_1] {late_enable$_DFF_PN0_}]
+$late_enable setLocation $gx [expr {$gy + 3780}]
+$late_enable setPlacementStatus PLACED
+foreach pin {CLK RESET_B SCE} {
+  [$late_enable findITerm $pin] connect [pin_net $ghost $pin]
+}
+[$late_enable findITerm SCD] connect [pin_net $ghost SCD]
+[$late_enable findITerm D] connect $packet_bit
+[$late_enable findITerm Q] connect $late_enable_net
+[$ghost findITerm SCD] disconnect
+[$ghost findITerm SCD] connect $late_enable_net
+incr cell_count
+set x [expr {$gx / 1000.0}]
+set y [expr {$gy / 1000.0}]
+set late_enable_n [output_net sg13g2_inv_1 late_enable_inv $x $y [list A $late_enable_net] Y]
+
+# late_enable outside the close cycle (phase 0 while synchronized), from the central crossing counters,
+# of which every link holds a copy
+set central_sync [pin_net [find_inst {u_crossing.sync_captured$_DFF_PN0_}] Q]
+set central_phase0 [pin_net [find_inst {u_crossing.phase_count\[0\]$_DFF_PN0_}] Q]
+set central_phase1 [pin_net [find_inst {u_crossing.phase_count\[1\]$_DFF_PN0_}] Q]
+set central_synced [pin_net [find_inst {u_crossing.synced$_DFF_PN0_}] Q]
+set phase_zero [output_net sg13g2_nor3_1 phase_zero $x $y [list A $central_sync B $central_phase0 C $central_phase1] Y]
+set not_close [output_net sg13g2_nand2_1 not_close $x $y [list A $phase_zero B $central_synced] Y]
+set late_enable_open_net [output_net sg13g2_and2_1 late_enable_open $x $y [list A $late_enable_net B $not_close] X]
+
+# the shared nets reach the links of each channel through a buffer placed among them
+proc channel_point {links} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach link $links {
+    lassign [[find_inst "u_link\\\[$link\\\].u_crossing.sync_captured\$_DFF_PN0_"] getLocation] lx ly
+    set sum_x [expr {$sum_x + $lx / 1000.0}]
+    set sum_y [expr {$sum_y + $ly / 1000.0}]
+  }
+  return [list [expr {$sum_x / [llength $links]}] [expr {$sum_y / [llength $links]}]]
+}
+set channel_links {a {0 4 1 5} b {2 6 3 7}}
+foreach {channel links} $channel_links {
+  lassign [channel_point $links] px py
+  set open($channel) [output_net sg13g2_buf_8 late_enable_open_$channel $px $py [list A $late_enable_open_net] X]
+  set enable_n($channel) [output_net sg13g2_buf_8 late_enable_inv_$channel $px $py [list A $late_enable_n] X]
+  foreach link $links {
+    set link_channel($link) $channel
+  }
+}
+
+# each link: the late flag, with late_enable and outside the close, moves the buffer count one crossing on
+# for the fill lookup and the write address, lowers the quality by one, and blocks the accept on a borrow
+set rewired 0
+foreach link {0 1 2 3 4 5 6 7} {
+  set scope "u_link\\\[$link\\\]"
+  set flag_reg [captured_bit $link 31]
+  set flag [pin_net $flag_reg Q]
+  set copy_regs [find_inst "$scope.u_crossing.sync_captured\$_DFF_PN0_"]
+  lassign [$copy_regs getLocation] cx cy
+  set x [expr {$cx / 1000.0}]
+  set y [expr {$cy / 1000.0}]
+  set late [output_net sg13g2_and2_1 l${link}_late $x $y [list A $open($link_channel($link)) B $flag] X]
+
+  # buffer count plus late, carries from and gates of at most four inputs
+  set count {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend count [pin_net [find_inst "$scope.buffer_count\\\[$bit\\\]\$_DFF_PN0_"] Q]
+  }
+  lassign $count c0 c1 c2 c3 c4 c5 c6 c7
+  set carry1 [output_net sg13g2_and2_1 l${link}_carry1 $x $y [list A $c0 B $late] X]
+  set carry2 [output_net sg13g2_and3_1 l${link}_carry2 $x $y [list A $c0 B $c1 C $late] X]
+  set carry3 [output_net sg13g2_and4_1 l${link}_carry3 $x $y [list A $c0 B $c1 C $c2 D $late] X]
+  set carry4 [output_net sg13g2_and2_1 l${link}_carry4 $x $y [list A $carry3 B $c3] X]
+  set carry5 [output_net sg13g2_and3_1 l${link}_carry5 $x $y [list A $carry3 B $c3 C $c4] X]
+  set carry6 [output_net sg13g2_and4_1 l${link}_carry6 $x $y [list A $carry3 B $c3 C $c4 D $c5] X]
+  set carry7 [output_net sg13g2_and2_1 l${link}_carry7 $x $y [list A $carry6 B $c6] X]
+  set carries [list $late $carry1 $carry2 $carry3 $carry4 $carry5 $carry6 $carry7]
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set loads [buffered_loads [lindex $count $bit]]
+    set sum [output_net sg13g2_xor2_1 l${link}_count$bit $x $y [list A [lindex $count $bit] B [lindex $carries $bit]] X]
+    incr rewired [move_loads $loads $sum]
+  }
+
+  # quality less late, with the borrow
+  set borrow $late
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set quality [pin_net [captured_bit $link [expr {21 + $bit}]] Q]
+    set loads {}
+    foreach leaf [leaf_loads $quality] {
+      lassign $leaf iterm inverted
+      set reached [reached_registers $iterm]
+      if {[lsearch -not -all -inline $reached "u_config*"] eq ""} {
+        continue
+      }
+      if {[llength [lsearch -not -all -inline -regexp $reached {u_write\.write_word\\?\[2[1-4]\\?\]}]]} {
+        error "link $link quality bit $bit reaches $reached"
+      }
+      if {$inverted} {
+        error "link $link quality bit $bit reaches the stored word inverted"
+      }
+      lappend loads $iterm
+    }
+    set lowered [output_net sg13g2_xor2_1 l${link}_quality$bit $x $y [list A $quality B $borrow] X]
+    set borrow [output_net sg13g2_nor2b_1 l${link}_borrow$bit $x $y [list A $quality B_N $borrow] Y]
+    incr rewired [move_loads $loads $lowered]
+  }
+
+  # the accept sees the flag only where late_enable is clear, or as the borrow
+  set accept_pattern "^u_link\\\\?\\\[$link\\\\?\\\]\\.(u_write\\.fill_table|u_sram\\.write_(address|enable))"
+  set flag_loads {0 {} 1 {}}
+  foreach leaf [leaf_loads $flag] {
+    lassign $leaf iterm inverted
+    set reached [reached_registers $iterm]
+    set class [reach_class $reached $accept_pattern]
+    if {$class eq "other"} {
+      continue
+    }
+    if {$class eq "both"} {
+      set iterm [split_gate $iterm $accept_pattern l${link}]
+    }
+    dict lappend flag_loads $inverted $iterm
+  }
+  set inputs [list A1 $flag A2 $enable_n($link_channel($link)) B1 $borrow]
+  if {[llength [dict get $flag_loads 0]]} {
+    set accept_flag [output_net sg13g2_a21o_1 l${link}_accept_flag $x $y $inputs X]
+    incr rewired [move_loads [dict get $flag_loads 0] $accept_flag]
+  }
+  if {[llength [dict get $flag_loads 1]]} {
+    set accept_flag_n [output_net sg13g2_a21oi_1 l${link}_accept_flag_n $x $y $inputs Y]
+    incr rewired [move_loads [dict get $flag_loads 1] $accept_flag_n]
+  }
+}
+puts "eco cells added $cell_count, loads moved to new nets $rewired"
+
+# base nets that the new cells took past the fanout limit of 8 give those cells a buffer of their own
+set fanout_buffers 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [string match eco_* [$net getName]]} {
+    continue
+  }
+  set loads 0
+  set new_pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    incr loads
+    if {[string match eco_* [[$iterm getInst] getName]]} {
+      lappend new_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {$loads > 8 && [llength $new_pins]} {
+    incr fanout_buffers
+    incr cell_count
+    insert_buffer -load_pins $new_pins -buffer_cell sg13g2_buf_4 -buffer_name eco_fanout$fanout_buffers \
+      -net_name eco_fanout${fanout_buffers}_net
+  }
+}
+puts "fanout buffers $fanout_buffers, eco cells added $cell_count"
+
+# new cells legalized beside their links with every other cell held
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $placements [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $reports/eco_placement.rpt
+global_connect
+
+# only the nets whose pins changed are routed again
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set changed [string match eco_* [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {[string match eco_* [[$iterm getInst] getName]] || [[$iterm getInst] getName] in {{late_enable$_DFF_PN0_} {ghost_enable$_DFF_PN1_}}} {
+      set changed 1
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched $changed
+}
+puts "nets routed again: $touched"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set route_args [list -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 0
+  global_connect
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/eco_antennas.rpt
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set handle [open $reports/eco_summary.txt w]
+puts $handle "cells_added $cell_count"
+puts $handle "loads_rewired $rewired"
+puts $handle "nets_rerouted $touched"
+close $handle
+# the chain report of the base, with late_enable counted in the chain that ghost_enable is on
+proc next_in_chain {inst} {
+  set pending [list [[$inst findITerm Q] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return $load
+      }
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$load getMaster] getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+set handle [open $base/reports/scan_chains.txt]
+set chain_lines [split [string trim [read $handle]] "\n"]
+close $handle
+set lasts {}
+foreach line $chain_lines {
+  if {![regexp {^chain (\d+) clock (\S+) length (\d+) first (\S+) last (\S+)$} $line -> index clock length first last]} {
+    error "unread chain report line: $line"
+  }
+  dict set lasts $last $index
+}
+set current $ghost
+set chain ""
+for {set step 0} {$step < 1000 && $chain eq ""} {incr step} {
+  if {[dict exists $lasts [$current getName]]} {
+    set chain [dict get $lasts [$current getName]]
+  } elseif {[set current [next_in_chain $current]] eq ""} {
+    break
+  }
+}
+if {$chain eq ""} {
+  error "the chain of ghost_enable was not found"
+}
+set handle [open $reports/scan_chains.txt w]
+foreach line $chain_lines {
+  regexp {^chain (\d+) clock (\S+) length (\d+) first (\S+) last (\S+)$} $line -> index clock length first last
+  if {$index == $chain} {
+    if {$first eq [$ghost getName]} {
+      set first [$late_enable getName]
+    }
+    incr length
+  }
+  puts $handle "chain $index clock $clock length $length first $first last $last"
+}
+close $handle
+puts "late_enable joins scan chain $chain"
+
+write_db $build/6_final.odb.tmp
+file rename -force $build/6_final.odb.tmp $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/6_final.v
