@@ -195,6 +195,22 @@ foreach inst [$block getInsts] {
   dict set placements [$inst getName] [list [$inst getLocation] [$inst getOrient]]
 }
 
+# each net's pins and their places, to find the nets that the change touches
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
+
 # late_enable, bit 2 of the control word, on the control word's clock leaf and ahead of ghost_enable in its
 # scan chain
 set ghost [find_inst {ghost_enable$_DFF_PN1_}]
@@ -232,7 +248,7 @@ set central_phase1 [pin_net [find_inst {u_crossing.phase_count\[1\]$_DFF_PN0_}] 
 set central_synced [pin_net [find_inst {u_crossing.synced$_DFF_PN0_}] Q]
 set phase_zero [output_net sg13g2_nor3_1 phase_zero $x $y [list A $central_sync B $central_phase0 C $central_phase1] Y]
 set not_close [output_net sg13g2_nand2_1 not_close $x $y [list A $phase_zero B $central_synced] Y]
-set late_enable_open_net [output_net sg13g2_and2_1 late_enable_open $x $y [list A $late_enable_net B $not_close] X]
+set late_enable_open_net [output_net sg13g2_and2_2 late_enable_open $x $y [list A $late_enable_net B $not_close] X]
 
 # the shared nets reach the links of each channel through a buffer placed among them
 proc channel_point {links} {
@@ -248,7 +264,7 @@ proc channel_point {links} {
 set channel_links {a {0 4 1 5} b {2 6 3 7}}
 foreach {channel links} $channel_links {
   lassign [channel_point $links] px py
-  set open($channel) [output_net sg13g2_buf_8 late_enable_open_$channel $px $py [list A $late_enable_open_net] X]
+  set open($channel) [output_net sg13g2_buf_16 late_enable_open_$channel $px $py [list A $late_enable_open_net] X]
   set enable_n($channel) [output_net sg13g2_buf_8 late_enable_inv_$channel $px $py [list A $late_enable_n] X]
   foreach link $links {
     set link_channel($link) $channel
@@ -365,6 +381,31 @@ foreach net [$block getNets] {
 }
 puts "fanout buffers $fanout_buffers, eco cells added $cell_count"
 
+# setup of the new logic on placement parasitics, repaired on the new cells and nets only; in run f04 the
+# shared enable and the sums of the buffer count took the fill lookup 1.2 ns past the period
+estimate_parasitics -placement
+set touch_held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $placements [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend touch_held $inst
+  }
+}
+set nets_held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![string match eco_* [$net getName]] && [$net getName] ne "late_enable"} {
+    $net setDoNotTouch 1
+    lappend nets_held $net
+  }
+}
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+foreach inst $touch_held {
+  $inst setDoNotTouch 0
+}
+foreach net $nets_held {
+  $net setDoNotTouch 0
+}
+
 # new cells legalized beside their links with every other cell held
 set held {}
 foreach inst [$block getInsts] {
@@ -386,12 +427,8 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  set changed [string match eco_* [$net getName]]
-  foreach iterm [$net getITerms] {
-    if {[string match eco_* [[$iterm getInst] getName]] || [[$iterm getInst] getName] in {{late_enable$_DFF_PN0_} {ghost_enable$_DFF_PN1_}}} {
-      set changed 1
-    }
-  }
+  set name [$net getName]
+  set changed [expr {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]}]
   if {$changed && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -410,8 +447,15 @@ check_antennas -report_file $reports/eco_antennas.rpt
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $placements [$inst getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    incr added
+  }
+}
 set handle [open $reports/eco_summary.txt w]
-puts $handle "cells_added $cell_count"
+puts $handle "cells_added $added"
+puts $handle "cells_of_the_change $cell_count"
 puts $handle "loads_rewired $rewired"
 puts $handle "nets_rerouted $touched"
 close $handle
