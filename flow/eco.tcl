@@ -393,7 +393,16 @@ foreach inst [$block getInsts] {
 }
 set nets_held {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && ![string match eco_* [$net getName]] && [$net getName] ne "late_enable"} {
+  if {[$net isSpecial] || [string match eco_* [$net getName]] || [$net getName] eq "late_enable"} {
+    continue
+  }
+  set reaches_new 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $placements [[$iterm getInst] getName]]} {
+      set reaches_new 1
+    }
+  }
+  if {!$reaches_new} {
     $net setDoNotTouch 1
     lappend nets_held $net
   }
