@@ -48,8 +48,11 @@ $(ECO_RTL_FILES) &: $(ECO_HASHES)/rtl
 	@rm -rf $(ECO_BUILD)/rtl_stage
 
 # synthesis, by the base rule and script
+# the inner make, in the eco folder, takes the base rule
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
 $(ECO_BUILD)/1_synth.v: $(ECO_RTL_FILES) FORCE
 	@$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
+endif
 
 # sources with every patch
 # the tree's rtl/ must equal the synthesized copy, so a patch that mixes rtl/ with other files stops here

@@ -11,6 +11,8 @@ eco: eco-views eco-count
 eco-stage: $(ECO_BUILD)/6_final.odb
 eco-count: $(ECO_BUILD)/reports/eco_count.txt
 
+# the inner makes of the eco folder take the stage's database as given, and use the base rules for the rest
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
 $(ECO_BUILD)/hashes/eco_stage: $(ECO_STAGE_INPUTS) FORCE
 	$(call content_hash,$(ECO_STAGE_INPUTS))
 
@@ -19,6 +21,7 @@ $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v: export
 $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v &: $(ECO_BUILD)/hashes/eco_stage
 	$(call openroad_stage,6_eco,flow/eco.tcl)
 	@cat $(ECO_BUILD)/reports/eco_summary.txt
+endif
 
 # the base rules in the eco folder, which take the stage's database as given
 eco-views: $(ECO_BUILD)/6_final.odb

@@ -67,3 +67,33 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - 0 (DRC), 0 (router)
      - 516,525
      - 35,416
+   * - f02
+     - 3f722ce
+     - GDS and full sign-off
+     - -1.620 (after route 0.074)
+     - -9.87
+     - 0.206 slow, 0.059 fast (after route)
+     - 0
+     - 37,335 markers (37,330 minimum area, patches lost)
+     - not read
+     - not read
+   * - f03
+     - dfeee82, post-route stage 3f6fe07
+     - GDS and full sign-off
+     - 0.169 (func); recovery in shift -0.083
+     - 0
+     - 0.131 slow, 0.063 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 551,950
+     - 37,211
+   * - f04
+     - c363f5e
+     - GDS and full sign-off
+     - 0.183
+     - 0
+     - 0.139 slow, 0.061 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 553,983
+     - 37,240
