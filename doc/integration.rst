@@ -38,8 +38,9 @@ cells added and 300 moved.
      - ``make handoff-eco``
      - control bit 2, reset 0
 
-The ``eco`` revision has not been built yet. Where this page gives a figure
-of the base revision, the ``eco`` figure is left as a named placeholder.
+Both revisions were built in run f04, the ``eco`` revision by its scripted
+stage on the base revision's routed database. Neither is signed off; the
+README lists what each misses.
 
 Outline and layers
 ------------------
@@ -134,12 +135,10 @@ chip registers that exchange data with the block, by the mean insertion, or
 the boundary paths miss their budgets.
 
 The figures below come from the project's clock report (``make
-clock-report``) on the database of run f01, base revision, with the
-parasitics of each corner. The sign-off command's mean arrivals of run f01
-agree with them within 2 ps at every corner. Run f01 is not signed off, so
-the chip must take the figures of the run that built the views it uses. The
-README's table of targets and results carries them for each revision, and
-the ``eco`` entries below stand until the ``eco`` run fills them.
+clock-report``) on the databases of run f04, with the parasitics of each
+corner. On run f01's database the sign-off command's mean arrivals agreed
+with the report within 2 ps at every corner. Run f04 is not signed off, so
+the chip must take the figures of the run that built the views it uses.
 
 .. list-table::
    :header-rows: 1
@@ -153,40 +152,40 @@ the ``eco`` entries below stand until the ``eco`` run fills them.
      - ``eco`` revision
    * - ``core_clk``
      - slow
-     - 2.143
-     - 1.783
-     - 2.334
-     - *eco core_clk insertion, slow*
+     - 2.307
+     - 2.100
+     - 2.672
+     - 2.308 mean
    * - ``core_clk``
      - typical
-     - 1.365
-     - 1.132
      - 1.468
-     - *eco core_clk insertion, typical*
+     - 1.329
+     - 1.697
+     - 1.469 mean
    * - ``core_clk``
      - fast
-     - 0.934
-     - 0.773
-     - 1.006
-     - *eco core_clk insertion, fast*
+     - 1.002
+     - 0.909
+     - 1.151
+     - 1.003 mean
    * - ``ro_clk``
      - slow
-     - 0.589
-     - 0.583
-     - 0.594
-     - *eco ro_clk insertion, slow*
+     - 1.257
+     - 1.128
+     - 1.300
+     - 1.258 mean
    * - ``ro_clk``
      - typical
-     - 0.371
-     - 0.365
-     - 0.377
-     - *eco ro_clk insertion, typical*
+     - 0.803
+     - 0.719
+     - 0.836
+     - 0.803 mean
    * - ``ro_clk``
      - fast
-     - 0.251
-     - 0.246
-     - 0.257
-     - *eco ro_clk insertion, fast*
+     - 0.551
+     - 0.494
+     - 0.579
+     - 0.552 mean
 
 The wire from the ``core_clk`` pin to the root of the tree is long, and the
 pin presents about 0.21 pF (slow Liberty view of run f01's database), so the

@@ -91,5 +91,38 @@ with setup -1.225 ns at slow (flow's report) on the fill lookup::
    slack (VIOLATED)                                    -1.225
 
 Commit f187639 repairs setup on the new cells and nets only, with every base
-cell and net held, and drives the shared enable harder. Its result is given
-in the README's eco table.
+cell held, and drives the shared enable harder (132544f leaves base nets that
+feed new cells free, after repair_timing stopped on one with ODB-0372). Run
+again at commit 0a07d85 on the same base, with ``make eco-signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 8eef5dc
+     - 0a07d85
+   * - setup WNS / TNS slow, flow's report (ns)
+     - -1.225 / -169.32
+     - -0.085 / -0.47
+   * - hold WNS slow / fast (ns)
+     - 0.137 / 0.057
+     - 0.143 / 0.064 (sign-off)
+   * - cells added (sign-off's count) / moved
+     - 210 / 0
+     - 219 / 0
+
+Sign-off of the revision (``signoff run signoff/tsm.toml -D variant=eco``)
+gave SIGNOFF FAIL with 27 checks passed, among them equivalence to the
+patched RTL, RTL, frozen (macros, pins, pin order, outline, clock tree,
+logic and placement), bench (11 runs), coverage, mutants, gate simulation,
+DRC, LVS, routing, antenna, power and IR drop. It failed on setup (-0.085 ns
+at 8 endpoints of the fill lookup), fanout (one base buffer with 9 loads),
+the goal of 200 cells added (219) and the record (no figures of the revision
+recorded); the clock slew of the base (161 ps at 4 pins) stood open. The own
+checks passed on the revision: scan shift through nine chains with
+``late_enable`` in chain 5 (3,121 flops), four-state simulation, clock report
+(SRAM lead 0.529 ns) and cell count (37,489).
+
+``signoff run signoff/tsm.toml --release`` on the base at commit 0a07d85 gave
+SIGNOFF FAIL with 30 checks passed and clocks failed. It was not run on the
+eco revision.

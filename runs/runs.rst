@@ -97,3 +97,13 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - 0 (DRC), 0 (router)
      - 553,983
      - 37,240
+   * - f04 eco
+     - 0a07d85
+     - eco stage on f04's base, GDS and full sign-off
+     - -0.085
+     - -0.47
+     - 0.143 slow, 0.064 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - not read
+     - 37,489
