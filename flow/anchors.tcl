@@ -157,6 +157,44 @@ proc anchor_registers {block bands} {
   lappend anchored {*}$stage1 {*}$stage2
   puts "output buffers moved to their registers: [move_output_buffers $block {^ro_out_}]"
 
+  # the window and neighbour-offset registers in the mid band, each set in a block beside its clock gate,
+  # the window below the band's middle and the offsets above; in run f04 global placement spread them over
+  # both channels, so that their gated clock's leaf wires crossed sram rows and missed the clock slew limit
+  lassign [dict get $bands mid_band] mid_bottom mid_top
+  set middle [expr {($mid_bottom + $mid_top) / 2.0}]
+  set per_row 6
+  set block_width 90.0
+  foreach {gate expected direction} {u_config.u_window_gate.u_cell 21 -1 u_config.u_neighbour_gate.u_cell 12 1} {
+    set cell [$block findInst $gate]
+    if {$cell eq "NULL"} {
+      error "no clock gate $gate"
+    }
+    set sinks {}
+    set sum_x 0.0
+    foreach iterm [[[$cell findITerm GCLK] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {$inst eq $cell} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        error "$gate drives [$inst getName]/[[$iterm getMTerm] getName], expected register clock pins only"
+      }
+      lappend sinks $inst
+      set sum_x [expr {$sum_x + [microns [lindex [$inst getLocation] 0]]}]
+    }
+    if {[llength $sinks] != $expected} {
+      error "$gate: [llength $sinks] registers, expected $expected"
+    }
+    set x [expr {$sum_x / [llength $sinks]}]
+    set left [expr {min(max($x - $block_width / 2.0, $core_x1), $core_x2 - $block_width - 20.0)}]
+    stack_rows [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $sinks] \
+      $left [expr {$left + $block_width}] $middle $direction $per_row
+    set rows [expr {([llength $sinks] + $per_row - 1) / $per_row}]
+    set gate_y [expr {$direction > 0 ? $middle + $rows * $height : $middle - ($rows + 1) * $height}]
+    move_to $cell [expr {$left + $block_width / 2.0}] $gate_y
+    lappend anchored {*}$sinks $cell
+  }
+
   puts "anchored registers: [llength $anchored]"
   return $anchored
 }

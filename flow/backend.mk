@@ -115,9 +115,12 @@ $(BUILD)/6_final.gds: $(HASHES)/gds
 
 # every stage from the checkout to GDS, then the sign-off command and the project's own checks, for the base
 # and then for the eco revision built on its routed database
+# SIGNOFF_FLAGS passes flags to both sign-off runs, such as --release --record for a release (make release)
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_report.txt $(BUILD)/tsm_power.toml $(BUILD)/layout_final.png
 	@status=0; \
-	signoff run signoff/tsm.toml || status=1; \
+	signoff run signoff/tsm.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1;) \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

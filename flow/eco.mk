@@ -36,6 +36,6 @@ $(ECO_BUILD)/reports/eco_count.txt: $(ECO_BUILD)/6_final.odb $(ECO_BASE)/6_final
 eco-signoff: eco-views eco-synth eco-design
 	@status=0; \
 	$(MAKE) --no-print-directory eco-count || status=1; \
-	signoff run signoff/tsm.toml -D variant=eco || status=1; \
+	signoff run signoff/tsm.toml -D variant=eco $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks BUILD=$(ECO_BUILD) || status=1; \
 	exit $$status

@@ -3,7 +3,15 @@ HANDOFF_FILES = tsm.gds tsm.lef tsm.v $(HANDOFF_CORNERS:%=tsm_%.lib) $(HANDOFF_C
   tsm_func.sdc tsm_shift.sdc tsm_pin_order.csv
 ECO_BUILD ?= build/tsm_eco
 
-.PHONY: handoff handoff-eco
+.PHONY: handoff handoff-eco release
+
+# a release: both revisions to GDS and sign-off under the release bars, their figures recorded in
+# runs/signoff.csv, the own checks, and the hand-off views of both
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-eco || status=1; \
+	exit $$status
 
 define handoff_stage
 	@mkdir -p $(2)/logs $(2)/handoff
