@@ -241,7 +241,9 @@ set y [expr {$gy / 1000.0}]
 set late_enable_n [output_net sg13g2_inv_1 late_enable_inv $x $y [list A $late_enable_net] Y]
 
 # late_enable outside the close cycle (phase 0 while synchronized), from the central crossing counters,
-# of which every link holds a copy
+# of which every link holds a copy. A trial on run f04's base took each link's own close-cycle net instead:
+# those nets are driven weakly behind a buffer of 13 loads, and the fill lookup then missed setup by 0.3 ns
+# after repair at placement, against +0.006 ns from the central counters.
 set central_sync [pin_net [find_inst {u_crossing.sync_captured$_DFF_PN0_}] Q]
 set central_phase0 [pin_net [find_inst {u_crossing.phase_count\[0\]$_DFF_PN0_}] Q]
 set central_phase1 [pin_net [find_inst {u_crossing.phase_count\[1\]$_DFF_PN0_}] Q]
@@ -304,8 +306,11 @@ foreach link {0 1 2 3 4 5 6 7} {
     incr rewired [move_loads $loads $sum]
   }
 
-  # quality less late, with the borrow
+  # quality less late, with the borrow into each bit; the borrow out of the quality is late with a quality of
+  # zero, from its own gate, so that the accept does not wait for the chain (0.9 ns in four stages in a
+  # trial on run f04's base)
   set borrow $late
+  set quality_bits {}
   for {set bit 0} {$bit < 4} {incr bit} {
     set quality [pin_net [captured_bit $link [expr {21 + $bit}]] Q]
     set loads {}
@@ -324,9 +329,14 @@ foreach link {0 1 2 3 4 5 6 7} {
       lappend loads $iterm
     }
     set lowered [output_net sg13g2_xor2_1 l${link}_quality$bit $x $y [list A $quality B $borrow] X]
-    set borrow [output_net sg13g2_nor2b_1 l${link}_borrow$bit $x $y [list A $quality B_N $borrow] Y]
+    if {$bit < 3} {
+      set borrow [output_net sg13g2_nor2b_1 l${link}_borrow$bit $x $y [list A $quality B_N $borrow] Y]
+    }
     incr rewired [move_loads $loads $lowered]
+    lappend quality_bits $quality
   }
+  lassign $quality_bits q0 q1 q2 q3
+  set quality_zero [output_net sg13g2_nor4_1 l${link}_quality_zero $x $y [list A $q0 B $q1 C $q2 D $q3] Y]
 
   # the accept sees the flag only where late_enable is clear, or as the borrow
   set accept_pattern "^u_link\\\\?\\\[$link\\\\?\\\]\\.(u_write\\.fill_table|u_sram\\.write_(address|enable))"
@@ -343,43 +353,99 @@ foreach link {0 1 2 3 4 5 6 7} {
     }
     dict lappend flag_loads $inverted $iterm
   }
-  set inputs [list A1 $flag A2 $enable_n($link_channel($link)) B1 $borrow]
-  if {[llength [dict get $flag_loads 0]]} {
-    set accept_flag [output_net sg13g2_a21o_1 l${link}_accept_flag $x $y $inputs X]
-    incr rewired [move_loads [dict get $flag_loads 0] $accept_flag]
-  }
+  # the word is refused for the flag with late_enable clear, or for the borrow: (flag and not late_enable) or
+  # (late and quality zero), inverted by the gate; loads that saw the flag itself get it through an inverter
+  set inputs [list A1 $flag A2 $enable_n($link_channel($link)) B1 $late B2 $quality_zero]
+  set accept_flag_n [output_net sg13g2_a22oi_1 l${link}_accept_flag_n $x $y $inputs Y]
   if {[llength [dict get $flag_loads 1]]} {
-    set accept_flag_n [output_net sg13g2_a21oi_1 l${link}_accept_flag_n $x $y $inputs Y]
     incr rewired [move_loads [dict get $flag_loads 1] $accept_flag_n]
+  }
+  if {[llength [dict get $flag_loads 0]]} {
+    set accept_flag [output_net sg13g2_inv_1 l${link}_accept_flag $x $y [list A $accept_flag_n] Y]
+    incr rewired [move_loads [dict get $flag_loads 0] $accept_flag]
   }
 }
 puts "eco cells added $cell_count, loads moved to new nets $rewired"
 
-# base nets that the new cells took past the fanout limit of 8 give those cells a buffer of their own
+# base nets that the new cells took past the fanout limit of 8 give those cells a buffer of their own; cells
+# that are not in the base count as new, the setup repair's buffers too
 set fanout_buffers 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [string match eco_* [$net getName]]} {
-    continue
-  }
-  set loads 0
-  set new_pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+proc buffer_new_loads {} {
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [string match eco_* [$net getName]]} {
       continue
     }
-    incr loads
-    if {[string match eco_* [[$iterm getInst] getName]]} {
-      lappend new_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set loads 0
+    set new_pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        continue
+      }
+      incr loads
+      if {![dict exists $::placements [[$iterm getInst] getName]]} {
+        lappend new_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {$loads > 8 && [llength $new_pins]} {
+      incr ::fanout_buffers
+      incr ::cell_count
+      insert_buffer -load_pins $new_pins -buffer_cell sg13g2_buf_4 -buffer_name eco_fanout$::fanout_buffers \
+        -net_name eco_fanout${::fanout_buffers}_net
     }
   }
-  if {$loads > 8 && [llength $new_pins]} {
-    incr fanout_buffers
-    incr cell_count
-    insert_buffer -load_pins $new_pins -buffer_cell sg13g2_buf_4 -buffer_name eco_fanout$fanout_buffers \
-      -net_name eco_fanout${fanout_buffers}_net
-  }
+  puts "fanout buffers $::fanout_buffers, eco cells added $::cell_count"
 }
-puts "fanout buffers $fanout_buffers, eco cells added $cell_count"
+buffer_new_loads
+
+# each new cell moves to the mean of the centres of its nets' other pins, a few rounds, so that a cell whose
+# inputs and loads lie apart (the late flag of a link comes from the captured word at the west pins, its
+# accept logic and sums sit at the write logic) stands between them; detailed placement legalizes them later
+proc settle_new_cells {rounds} {
+  set new {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::placements [$inst getName]] && [$inst findITerm CLK] eq "NULL"} {
+      lappend new $inst
+    }
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $new {
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK RESET POWER GROUND}} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} {
+          continue
+        }
+        set net_x 0.0
+        set net_y 0.0
+        set pins 0
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst} {
+            continue
+          }
+          lassign [[$other getInst] getLocation] x y
+          set net_x [expr {$net_x + $x}]
+          set net_y [expr {$net_y + $y}]
+          incr pins
+        }
+        if {$pins} {
+          set sum_x [expr {$sum_x + $net_x / $pins}]
+          set sum_y [expr {$sum_y + $net_y / $pins}]
+          incr count
+        }
+      }
+      if {$count} {
+        $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+      }
+    }
+  }
+  return [llength $new]
+}
+puts "new cells settled: [settle_new_cells 6]"
 
 # setup of the new logic on placement parasitics, repaired on the new cells and nets only; in run f04 the
 # shared enable and the sums of the buffer count took the fill lookup 1.2 ns past the period
@@ -407,13 +473,17 @@ foreach net [$block getNets] {
     lappend nets_held $net
   }
 }
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# without load splitting, which fails on base nets whose other loads are held (RSZ-3006 in a trial on
+# run f04's base)
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -sequence "unbuffer sizeup swap buffer"
 foreach inst $touch_held {
   $inst setDoNotTouch 0
 }
 foreach net $nets_held {
   $net setDoNotTouch 0
 }
+# in run f04 the repair gave a base buffer a ninth load
+buffer_new_loads
 
 # new cells legalized beside their links with every other cell held
 set held {}
