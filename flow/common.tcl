@@ -247,7 +247,8 @@ proc buffer_violators {check} {
   set inserted 0
   foreach pin [violator_drivers $check] {
     set net [get_nets -of_objects [get_pins $pin]]
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+    # the database's own instance: its name escapes the brackets that the timer's name leaves bare
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
     lassign [$inst getLocation] x y
     incr inserted
     insert_buffer -net $net -buffer_cell sg13g2_buf_16 -location [list [microns $x] [microns $y]] \

@@ -273,6 +273,41 @@ foreach {channel links} $channel_links {
   }
 }
 
+# the buffer count plus one, once for each channel, from the crossing copy of the link nearest the channel's
+# centre: every link's copy holds the same count as the central one, so a link only chooses between its own
+# count and this sum (a link of its own 8-bit increment took 15 cells, and 210 in all, in run f04)
+foreach {channel links} $channel_links {
+  lassign [channel_point $links] px py
+  set source ""
+  set nearest 1e9
+  foreach link $links {
+    lassign [[find_inst "u_link\\\[$link\\\].buffer_count\\\[0\\\]\$_DFF_PN0_"] getLocation] lx ly
+    set distance [expr {abs($lx / 1000.0 - $px) + abs($ly / 1000.0 - $py)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set source $link
+    }
+  }
+  set bits {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend bits [pin_net [find_inst "u_link\\\[$source\\\].buffer_count\\\[$bit\\\]\$_DFF_PN0_"] Q]
+  }
+  lassign $bits b0 b1 b2 b3 b4 b5 b6 b7
+  set name ${channel}_count_carry
+  set carry2 [output_net sg13g2_and2_1 ${name}2 $px $py [list A $b0 B $b1] X]
+  set carry3 [output_net sg13g2_and3_1 ${name}3 $px $py [list A $b0 B $b1 C $b2] X]
+  set carry4 [output_net sg13g2_and4_1 ${name}4 $px $py [list A $b0 B $b1 C $b2 D $b3] X]
+  set carry5 [output_net sg13g2_and2_1 ${name}5 $px $py [list A $carry4 B $b4] X]
+  set carry6 [output_net sg13g2_and3_1 ${name}6 $px $py [list A $carry4 B $b4 C $b5] X]
+  set carry7 [output_net sg13g2_and4_1 ${name}7 $px $py [list A $carry4 B $b4 C $b5 D $b6] X]
+  set carries [list {} $b0 $carry2 $carry3 $carry4 $carry5 $carry6 $carry7]
+  for {set bit 1} {$bit < 8} {incr bit} {
+    set count_plus_one($channel,$bit) [output_net sg13g2_xor2_1 ${channel}_count_plus_one$bit $px $py \
+      [list A [lindex $bits $bit] B [lindex $carries $bit]] X]
+  }
+  puts "channel $channel: count plus one from link $source"
+}
+
 # each link: the late flag, with late_enable and outside the close, moves the buffer count one crossing on
 # for the fill lookup and the write address, lowers the quality by one, and blocks the accept on a borrow
 set rewired 0
@@ -286,23 +321,18 @@ foreach link {0 1 2 3 4 5 6 7} {
   set y [expr {$cy / 1000.0}]
   set late [output_net sg13g2_and2_1 l${link}_late $x $y [list A $open($link_channel($link)) B $flag] X]
 
-  # buffer count plus late, carries from and gates of at most four inputs
-  set count {}
+  # buffer count plus late: bit 0 by an xor, the others chosen between the link's own count and the
+  # channel's count plus one, by a second copy of the late flag, since one gate would drive 11 loads
+  set late_count [output_net sg13g2_and2_1 l${link}_late_count $x $y [list A $open($link_channel($link)) B $flag] X]
   for {set bit 0} {$bit < 8} {incr bit} {
-    lappend count [pin_net [find_inst "$scope.buffer_count\\\[$bit\\\]\$_DFF_PN0_"] Q]
-  }
-  lassign $count c0 c1 c2 c3 c4 c5 c6 c7
-  set carry1 [output_net sg13g2_and2_1 l${link}_carry1 $x $y [list A $c0 B $late] X]
-  set carry2 [output_net sg13g2_and3_1 l${link}_carry2 $x $y [list A $c0 B $c1 C $late] X]
-  set carry3 [output_net sg13g2_and4_1 l${link}_carry3 $x $y [list A $c0 B $c1 C $c2 D $late] X]
-  set carry4 [output_net sg13g2_and2_1 l${link}_carry4 $x $y [list A $carry3 B $c3] X]
-  set carry5 [output_net sg13g2_and3_1 l${link}_carry5 $x $y [list A $carry3 B $c3 C $c4] X]
-  set carry6 [output_net sg13g2_and4_1 l${link}_carry6 $x $y [list A $carry3 B $c3 C $c4 D $c5] X]
-  set carry7 [output_net sg13g2_and2_1 l${link}_carry7 $x $y [list A $carry6 B $c6] X]
-  set carries [list $late $carry1 $carry2 $carry3 $carry4 $carry5 $carry6 $carry7]
-  for {set bit 0} {$bit < 8} {incr bit} {
-    set loads [buffered_loads [lindex $count $bit]]
-    set sum [output_net sg13g2_xor2_1 l${link}_count$bit $x $y [list A [lindex $count $bit] B [lindex $carries $bit]] X]
+    set count [pin_net [find_inst "$scope.buffer_count\\\[$bit\\\]\$_DFF_PN0_"] Q]
+    set loads [buffered_loads $count]
+    if {$bit == 0} {
+      set sum [output_net sg13g2_xor2_1 l${link}_count$bit $x $y [list A $count B $late_count] X]
+    } else {
+      set sum [output_net sg13g2_mux2_1 l${link}_count$bit $x $y \
+        [list A0 $count A1 $count_plus_one($link_channel($link),$bit) S $late_count] X]
+    }
     incr rewired [move_loads $loads $sum]
   }
 

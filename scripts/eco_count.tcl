@@ -1,6 +1,8 @@
 set max_added 200
 set max_moved 300
 set fill_pattern sg13g2_fill_*
+# antenna diodes are counted apart: they carry no function, and sign-off's cells_added leaves them out too
+set diode_master sg13g2_antennanp
 
 proc read_placements {path} {
   if {![file exists $path]} {
@@ -24,12 +26,17 @@ set base [read_placements $::env(BASE_DB)]
 set eco [read_placements $::env(ECO_DB)]
 
 set added 0
+set diodes 0
 set moved 0
 set resized 0
 set removed 0
 dict for {name placement} $eco {
   if {![dict exists $base $name]} {
-    incr added
+    if {[lindex $placement 0] eq $diode_master} {
+      incr diodes
+    } else {
+      incr added
+    }
     continue
   }
   lassign $placement master location orient
@@ -51,6 +58,7 @@ set lines [list \
   "base_cells [dict size $base]" \
   "eco_cells [dict size $eco]" \
   "added $added limit $max_added" \
+  "antenna_diodes_added $diodes" \
   "moved $moved limit $max_moved" \
   "resized $resized" \
   "removed $removed"]
