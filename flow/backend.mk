@@ -115,7 +115,7 @@ $(BUILD)/6_final.gds: $(HASHES)/gds
 
 # every stage from the checkout to GDS, then the sign-off command and the project's own checks, for the base
 # and then for the eco revision built on its routed database
-# SIGNOFF_FLAGS passes flags to both sign-off runs, such as --release --record for a release (make release)
+# SIGNOFF_FLAGS passes flags to both sign-off runs, such as --record (make record)
 SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_report.txt $(BUILD)/tsm_power.toml $(BUILD)/layout_final.png

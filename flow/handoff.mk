@@ -3,13 +3,19 @@ HANDOFF_FILES = tsm.gds tsm.lef tsm.v $(HANDOFF_CORNERS:%=tsm_%.lib) $(HANDOFF_C
   tsm_func.sdc tsm_shift.sdc tsm_pin_order.csv
 ECO_BUILD ?= build/tsm_eco
 
-.PHONY: handoff handoff-eco release
+.PHONY: handoff handoff-eco record release
 
-# a release: both revisions to GDS and sign-off under the release bars, their figures recorded in
-# runs/signoff.csv, the own checks, and the hand-off views of both
-release:
+# a release, in two steps, since sign-off compares a release's figures with the record and writes the
+# record only in a run of its own: make record builds both revisions to GDS and runs sign-off of each with
+# --record, and the own checks; once runs/signoff.csv is committed, make release runs sign-off of both
+# under the release bars and builds the hand-off views of both
+record:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
+
+release: $(BUILD)/6_final.gds $(BUILD)/reports/final_report.txt $(BUILD)/tsm_power.toml eco-views eco-synth eco-design
 	@status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" || status=1; \
+	signoff run signoff/tsm.toml --release || status=1; \
+	signoff run signoff/tsm.toml -D variant=eco --release || status=1; \
 	$(MAKE) --no-print-directory handoff handoff-eco || status=1; \
 	exit $$status
 

@@ -118,6 +118,8 @@ SIGNOFF PASS counts as signed off.
 | `make signoff` | every stage to GDS, then `signoff run signoff/tsm.toml` and the own checks, then the same for the eco revision (`make eco-signoff`) |
 | `make eco-signoff` | the eco stage on the routed base, its views, the cell count, `signoff run signoff/tsm.toml -D variant=eco` and the own checks on it |
 | `make own-checks` | scan shift simulation, four-state simulation, clock report, cell count |
+| `make record` | `make signoff` with `--record`: both revisions' figures go to `runs/signoff.csv` |
+| `make release` | once that record is committed: `signoff run --release` on both revisions, then the hand-off views of both |
 | `make handoff`, `make handoff-eco` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC and pin order of each revision |
 
 Builds go to `build/tsm` (set `BUILD=` for another folder). A stage is
