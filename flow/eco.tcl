@@ -227,9 +227,36 @@ set late_enable_net [odb::dbNet_create $block late_enable]
 set late_enable [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbpq_1] {late_enable$_DFF_PN0_}]
 $late_enable setLocation $gx [expr {$gy + 3780}]
 $late_enable setPlacementStatus PLACED
-foreach pin {CLK RESET_B SCE} {
+foreach pin {CLK SCE} {
   [$late_enable findITerm $pin] connect [pin_net $ghost $pin]
 }
+# the reset from the first net of ghost_enable's reset tree, going up through its buffers, that has room for
+# one more load: ghost_enable's own reset net drives 8 already (in runs f04 and f06 a buffer of the fanout
+# pass could not help, since it is a ninth load itself)
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+set reset_net [pin_net $ghost RESET_B]
+while {[input_loads $reset_net] >= 8} {
+  set driver ""
+  foreach iterm [$reset_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    error "no net of ghost_enable's reset tree has room for late_enable"
+  }
+  set reset_net [pin_net $driver A]
+}
+[$late_enable findITerm RESET_B] connect $reset_net
+puts "late_enable reset from net [$reset_net getName], [input_loads $reset_net] loads"
 [$late_enable findITerm SCD] connect [pin_net $ghost SCD]
 [$late_enable findITerm D] connect $packet_bit
 [$late_enable findITerm Q] connect $late_enable_net
@@ -415,6 +442,9 @@ proc buffer_new_loads {} {
       if {![dict exists $::placements [[$iterm getInst] getName]]} {
         lappend new_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       }
+    }
+    if {$loads > 8 && [llength $new_pins] && $loads - [llength $new_pins] >= 8} {
+      error "[$net getName] has [expr {$loads - [llength $new_pins]}] loads of the base; a buffer for the new ones would be a ninth"
     }
     if {$loads > 8 && [llength $new_pins]} {
       incr ::fanout_buffers
