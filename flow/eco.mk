@@ -37,5 +37,5 @@ eco-signoff: eco-views eco-synth eco-design
 	@status=0; \
 	$(MAKE) --no-print-directory eco-count || status=1; \
 	signoff run signoff/tsm.toml -D variant=eco $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks BUILD=$(ECO_BUILD) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks BUILD=$(ECO_BUILD) FOUR_STATE_DESIGN=$(ECO_BUILD)/design.json || status=1; \
 	exit $$status

@@ -7,6 +7,8 @@ SCAN_DB ?= $(FINAL_DB)
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 CLOCK_DB ?= $(FINAL_DB)
 COUNT_DB ?= $(FINAL_DB)
+# the RTL of the revision that the four-state simulation runs
+FOUR_STATE_DESIGN ?= design.json
 
 OWN_CHECKS = scan-shift four-state clock-report cell-count
 
@@ -22,7 +24,7 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift_sim.py --db $(SCAN_DB) --chains $(SCAN_CHAINS) --out $(OWN_BUILD)/scan_shift
 
 four-state:
-	$(PYTHON) scripts/four_state_sim.py --out $(OWN_BUILD)/four_state
+	$(PYTHON) scripts/four_state_sim.py --design $(FOUR_STATE_DESIGN) --out $(OWN_BUILD)/four_state
 
 clock-report:
 	$(PYTHON) scripts/clock_report.py --db $(CLOCK_DB) --out $(OWN_BUILD)/clock_report

@@ -26,7 +26,7 @@ def sources(args, build):
         instances, _ = parse_netlist(args.netlist)
         design = [args.netlist, cell_models(instances, build)]
     else:
-        design_file = args.root / "design.json"
+        design_file = args.design if args.design is not None else args.root / "design.json"
         if not design_file.is_file():
             raise CheckFailure(f"{design_file} not found")
         design = [args.root / name for name in json.loads(design_file.read_text())["files"]]
@@ -41,6 +41,8 @@ def sources(args, build):
 def main():
     parser = argparse.ArgumentParser(description="four-state simulation from reset with idle links")
     parser.add_argument("--root", type=Path, default=ROOT, help="folder of design.json and the RTL it names")
+    parser.add_argument("--design", type=Path,
+                        help="design.json of a revision, its files named from --root (default: the one in --root)")
     parser.add_argument("--netlist", type=Path, help="gate netlist to simulate in place of the RTL")
     parser.add_argument("--out", type=Path, required=True, help="build folder of this check")
     parser.add_argument("--cycles", type=int, default=600)
@@ -101,7 +103,7 @@ def main():
     elapsed = time.time() - start
     for failure in failures[:20]:
         print(f"error: {failure}")
-    design = f"netlist {args.netlist}" if args.netlist is not None else f"RTL of {args.root / 'design.json'}"
+    design = f"netlist {args.netlist}" if args.netlist is not None else f"RTL of {args.design or args.root / 'design.json'}"
     if failures:
         print(f"FAIL four-state: {len(failures)} unknown control outputs or problems, {design} ({elapsed:.0f} s)")
         return 1
