@@ -107,3 +107,13 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - 0 (DRC), 0 (router)
      - not read
      - 37,489
+   * - f05
+     - be6af24, post-route stage 29e7d9b by hand
+     - GDS; sign-off parasitics, slack, clocks, electrical
+     - 0.277
+     - 0
+     - 0.178 slow, 0.059 fast
+     - 0
+     - not run (DRC), 0 (router)
+     - not read
+     - not read
