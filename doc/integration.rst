@@ -38,9 +38,10 @@ cells added and 300 moved.
      - ``make handoff-eco``
      - control bit 2, reset 0
 
-Both revisions were built in run f04, the ``eco`` revision by its scripted
-stage on the base revision's routed database. Neither is signed off; the
-README lists what each misses.
+Both revisions were built in run f06 (release 1.0), the ``eco`` revision by
+its scripted stage on the base revision's routed database, and both were
+signed off there (SIGNOFF PASS of ``tsm`` and ``tsm-eco``); the README gives
+the figures and the outcome of the release runs.
 
 Outline and layers
 ------------------
@@ -135,10 +136,11 @@ chip registers that exchange data with the block, by the mean insertion, or
 the boundary paths miss their budgets.
 
 The figures below come from the project's clock report (``make
-clock-report``) on the databases of run f04, with the parasitics of each
-corner. On run f01's database the sign-off command's mean arrivals agreed
-with the report within 2 ps at every corner. Run f04 is not signed off, so
-the chip must take the figures of the run that built the views it uses.
+clock-report``) on the databases of run f06, with the parasitics of each
+corner, the signed-off databases of release 1.0. There, sign-off's mean
+arrival of ``core_clk`` at slow was 2.317 ns on the ``eco`` revision against
+the report's 2.316 ns (on run f01's database the two agreed within 2 ps at
+every corner).
 
 .. list-table::
    :header-rows: 1
@@ -152,40 +154,40 @@ the chip must take the figures of the run that built the views it uses.
      - ``eco`` revision
    * - ``core_clk``
      - slow
-     - 2.307
-     - 2.100
-     - 2.672
-     - 2.308 mean
+     - 2.316
+     - 2.088
+     - 2.708
+     - 2.316 mean
    * - ``core_clk``
      - typical
-     - 1.468
-     - 1.329
-     - 1.697
-     - 1.469 mean
+     - 1.477
+     - 1.322
+     - 1.727
+     - 1.477 mean
    * - ``core_clk``
      - fast
-     - 1.002
-     - 0.909
-     - 1.151
-     - 1.003 mean
+     - 1.010
+     - 0.905
+     - 1.174
+     - 1.010 mean
    * - ``ro_clk``
      - slow
-     - 1.257
-     - 1.128
-     - 1.300
-     - 1.258 mean
+     - 1.284
+     - 1.137
+     - 1.310
+     - 1.286 mean
    * - ``ro_clk``
      - typical
-     - 0.803
-     - 0.719
-     - 0.836
-     - 0.803 mean
+     - 0.818
+     - 0.723
+     - 0.839
+     - 0.819 mean
    * - ``ro_clk``
      - fast
-     - 0.551
+     - 0.562
      - 0.494
-     - 0.579
-     - 0.552 mean
+     - 0.578
+     - 0.562 mean
 
 The wire from the ``core_clk`` pin to the root of the tree is long, and the
 pin presents about 0.21 pF (slow Liberty view of run f01's database), so the
@@ -274,26 +276,26 @@ folder. Both revisions name their files alike.
    * - ``tsm_pin_order.csv``
      - the pin order above
 
-The timing models use the cell library views of the kit in ``$PDK_ROOT``. The
-sign-off command times with the copy in the OpenROAD flow's platform files,
-which is an older revision of the same library. The SDC files source the
-sign-off command's helper to find the register nearest the mean clock
+The timing models use the cell library views in the OpenROAD flow's platform
+files, the copy that the sign-off command times with. The SDC files source
+the sign-off command's helper to find the register nearest the mean clock
 arrival, so they serve for timing the block alone.
 
 What was checked
 ^^^^^^^^^^^^^^^^
 
-``make handoff`` and ``make handoff-eco`` were run on copies of run f01's
-database in scratch folders, with the SPEF of each corner made from that
-run's extraction by the capacitance scale. Both wrote every file above. The
-LEF macro has the size of the die, its 853 pins match the database's ports
-in name, direction, layer and shape, it has obstructions on Metal1 to
-TopMetal1 and none on TopMetal2. The pins of each Liberty view match the
-netlist's ports, and each view names ``core_clk`` and ``ro_clk`` as clocks.
+``make handoff`` and ``make handoff-eco`` were run on the signed-off
+databases of run f06 and wrote every file above for both revisions. Each
+Liberty view was written in an OpenROAD session with only its corner loaded;
+the base views' own timing reads setup +0.277, +2.022 and +2.349 ns and hold
++0.184, +0.124 and +0.059 ns at slow, typical and fast. In earlier checks on
+copies of run f01's database, the LEF macro had the size of the die, its 853
+pins matched the database's ports in name, direction, layer and shape, it had
+obstructions on Metal1 to TopMetal1 and none on TopMetal2, and the pins of
+each Liberty view matched the netlist's ports; those comparisons were not
+repeated on f06's views.
 
 The following were not checked:
 
-* views of a signed-off database, since none exists yet;
-* the ``eco`` revision's own views, since its database has not been built;
 * the Liberty views and SDC in a chip-level timing run;
 * the LEF and GDS in a chip-level DRC or LVS.

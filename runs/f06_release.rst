@@ -116,7 +116,20 @@ RTL, commit b61cb4d, which passed on this checkout), clock report (SRAM lead
 Release runs
 ------------
 
-{RELEASE}
+At commit 932386d, with ``runs/signoff.csv`` as committed there, the two
+commands that ``make release`` runs in turn were run side by side, seven
+cores each:
+
+* ``signoff run signoff/tsm.toml --release``: **SIGNOFF PASS tsm**, 31
+  checks passed, record compared (17 of 17 items); frozen, levels and faults
+  not applicable;
+* ``signoff run signoff/tsm.toml -D variant=eco --release``: **SIGNOFF PASS
+  tsm-eco**, 32 checks passed, record compared (17 of 17 items); levels and
+  faults not applicable.
+
+The figures equalled those of the recording runs. ``make handoff
+handoff-eco`` ran after the pull of 932386d; only the eco revision's views
+were rebuilt, since its database had changed.
 
 Hand-off
 --------
@@ -126,7 +139,8 @@ typical and fast (each in a session of its own, on that corner's SPEF),
 netlist, SPEF of each RC corner, both SDCs and the pin order for each
 revision, in ``build/tsm/handoff`` and ``build/tsm_eco/handoff``. The base
 views' own timing reads setup +0.277 / +2.022 / +2.349 ns and hold +0.184 /
-+0.124 / +0.059 ns at slow, typical and fast. None of these files is
++0.124 / +0.059 ns at slow, typical and fast; the eco revision's +0.276 /
++1.986 / +2.349 ns and +0.182 / +0.125 / +0.059 ns. None of these files is
 committed.
 
 Not done in this run

@@ -117,3 +117,23 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - not run (DRC), 0 (router)
      - not read
      - not read
+   * - f06 (release 1.0)
+     - 29e7d9b, sign-off at 932386d
+     - GDS and full sign-off: SIGNOFF PASS
+     - 0.277
+     - 0
+     - 0.178 slow, 0.059 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 552,576
+     - 37,130
+   * - f06 eco
+     - 1f5ccb8, sign-off at 932386d
+     - eco stage on f06's base, GDS and full sign-off: SIGNOFF PASS
+     - 0.276
+     - 0
+     - 0.177 slow, 0.059 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 555,330
+     - 37,323
