@@ -17,6 +17,15 @@ proc read_corner_views {} {
   }
 }
 
+# the router keeps only a pointer to the name of its congestion report and takes no new name with
+# -end_incremental, so a name from an earlier call that has since been freed gave a report under a
+# garbled name in the checkout; the name is set here from a global that outlives the call
+proc end_incremental_route {report} {
+  set ::congestion_reports($report) [file normalize $report]
+  grt::set_congestion_report_file $::congestion_reports($report)
+  global_route -end_incremental
+}
+
 proc corner_slack {corner side} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
 }

@@ -574,7 +574,7 @@ foreach net [$block getNets] {
   incr touched $changed
 }
 puts "nets routed again: $touched"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+end_incremental_route $reports/eco_congestion.rpt
 set route_args [list -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {

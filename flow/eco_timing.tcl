@@ -79,7 +79,7 @@ proc route_changes {block before reports round} {
     incr touched
   }
   puts "round $round: nets routed again $touched"
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+  end_incremental_route $reports/eco_congestion_$round.rpt
   set route_args [list -output_drc $reports/eco_route_drc_$round.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
   for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
@@ -149,7 +149,7 @@ if {$changes || $missed || $electrical} {
   extract_round $build 2
   report_corner_slack eco_round2 $summary
 } else {
-  global_route -end_incremental
+  end_incremental_route $reports/eco_congestion_2.rpt
 }
 
 set handle [open $reports/sram_lead.txt w]

@@ -32,7 +32,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+end_incremental_route $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corner_slack global_route_repair $summary
 
