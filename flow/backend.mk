@@ -113,12 +113,12 @@ $(BUILD)/6_final.gds: $(HASHES)/gds
 	  || { tail -20 $(LOGS)/6_gds.log; exit 1; }; \
 	echo "6_gds $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 
-# every stage from the checkout to GDS, then the sign-off command and the project's own checks, for the base
-# and then for the eco revision built on its routed database
+# every stage from the checkout to GDS and the hand-off views, then the sign-off command and the project's own
+# checks, for the base and then for the eco revision built on its routed database
 # SIGNOFF_FLAGS passes flags to both sign-off runs, such as --record (make record)
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_report.txt $(BUILD)/tsm_power.toml $(BUILD)/layout_final.png
+signoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_report.txt $(BUILD)/tsm_power.toml $(BUILD)/layout_final.png handoff
 	@status=0; \
 	signoff run signoff/tsm.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1;) \

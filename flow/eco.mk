@@ -33,9 +33,10 @@ $(ECO_BUILD)/reports/eco_count.txt: $(ECO_BUILD)/6_final.odb $(ECO_BASE)/6_final
 	  $(OPENROAD) -exit -no_init scripts/eco_count.tcl
 
 # sign-off of the eco revision and the own checks on its layout; the count fails above its limits
-eco-signoff: eco-views eco-synth eco-design
+eco-signoff: eco-views eco-synth eco-design handoff-eco
 	@status=0; \
 	$(MAKE) --no-print-directory eco-count || status=1; \
 	signoff run signoff/tsm.toml -D variant=eco $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks BUILD=$(ECO_BUILD) FOUR_STATE_DESIGN=$(ECO_BUILD)/design.json || status=1; \
+	$(MAKE) --no-print-directory -k own-checks BUILD=$(ECO_BUILD) FOUR_STATE_DESIGN=$(ECO_BUILD)/design.json \
+	  VIEWS=handoff/eco || status=1; \
 	exit $$status

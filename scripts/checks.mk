@@ -9,8 +9,13 @@ CLOCK_DB ?= $(FINAL_DB)
 COUNT_DB ?= $(FINAL_DB)
 # the RTL of the revision that the four-state simulation runs
 FOUR_STATE_DESIGN ?= design.json
+# the committed views of the revision, and the layout they are held to
+VIEWS ?= handoff/base
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+ABSTRACT_ARGS = --gds $(BUILD)/6_final.gds --def $(BUILD)/6_final.def --layer-map $(PLATFORM_DIR)/sg13g2.map \
+  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --straps-per-net 35 --strap-pitch 60
 
-OWN_CHECKS = scan-shift four-state clock-report cell-count
+OWN_CHECKS = scan-shift four-state clock-report cell-count boundary-timing abstract
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -32,6 +37,14 @@ clock-report:
 cell-count:
 	$(PYTHON) scripts/cell_count.py --db $(COUNT_DB) --out $(OWN_BUILD)/cell_count
 
+# port timing of the flat layout against its committed timing views, at every corner and mode
+boundary-timing:
+	$(PYTHON) scripts/boundary_timing.py --revision $(notdir $(VIEWS)) $(BUILD) $(VIEWS) --out $(OWN_BUILD)/boundary_timing
+
+# the committed abstract against the GDS, the die and the committed pin order
+abstract:
+	$(PYTHON) scripts/check_abstract.py --lef $(VIEWS)/tsm.lef --pin-order $(VIEWS)/tsm_pin_order.csv $(ABSTRACT_ARGS)
+
 # each check on deliberately bad inputs; these targets pass only when the check fails on every one
 own-checks-bad:
 	@status=0; for check in $(OWN_CHECKS); do \
@@ -49,3 +62,10 @@ clock-report-bad:
 
 cell-count-bad:
 	$(PYTHON) tests/own_checks_bad.py cell-count --db $(COUNT_DB) --out $(OWN_BUILD)/bad
+
+boundary-timing-bad:
+	$(PYTHON) tests/own_checks_bad.py boundary-timing --build $(BUILD) --views $(VIEWS) --out $(OWN_BUILD)/bad
+
+abstract-bad:
+	$(PYTHON) tests/own_checks_bad.py abstract --build $(BUILD) --views $(VIEWS) --out $(OWN_BUILD)/bad \
+	  --abstract-args "$(ABSTRACT_ARGS)"

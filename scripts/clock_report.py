@@ -34,6 +34,8 @@ def corner_figures(corner, args, failures):
         strays = re.fullmatch(rf"figure {corner} strays (\d+) ?(.*)", line)
         offset = re.fullmatch(rf"figure {corner} sram_offset (\S+)", line)
         usage = re.fullmatch(rf"figure {corner} utilization cells (\S+) macros (\S+) core (\S+)", line)
+        pin_net = re.fullmatch(rf"figure {corner} pin_net (\w+) total_pf (\S+) wire_pf (\S+) loads (\d+) "
+                               rf"farthest_um (\S+)", line)
         parasitics = re.fullmatch(rf"parasitics {corner} drivers (\d+) of (\d+) listed unannotated ?(.*)", line)
         if group and group.group(1) in GROUPS:
             if group.group(2) == "0":
@@ -48,6 +50,9 @@ def corner_figures(corner, args, failures):
                                 f"one, such as {strays.group(2)}")
         elif offset:
             figures["offset"] = float(offset.group(1))
+        elif pin_net:
+            figures.setdefault("pin_nets", {})[pin_net.group(1)] = (float(pin_net.group(2)), float(pin_net.group(3)),
+                                                                    int(pin_net.group(4)), float(pin_net.group(5)))
         elif usage:
             figures["utilization"] = tuple(float(value) for value in usage.groups())
         elif parasitics:
@@ -61,7 +66,8 @@ def corner_figures(corner, args, failures):
             figures["warnings"] += 1
         elif not TOOL_LINES.match(line):
             failures.append(f"{corner}: unparsed line in {log}: {line}")
-    missing = [key for key in GROUPS + ("strays", "offset", "utilization", "parasitics", "done") if key not in figures]
+    missing = [key for key in GROUPS + ("strays", "offset", "utilization", "parasitics", "pin_nets", "done")
+               if key not in figures]
     if missing:
         failures.append(f"{corner}: missing from the report: {' '.join(missing)}, log in {log}")
     return figures
@@ -113,6 +119,10 @@ def main():
             print(f"{corner}: parasitics from {spef_path(args, corner)}, utilization "
                   f"{100 * (cells + macros) / core:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
                   f"core {core:.0f} um2), {figures['warnings']} tool warnings in {args.out / f'clock_{corner}.log'}")
+    for corner, figures in results.items():
+        for clock, (total, wire, loads, farthest) in sorted(figures.get("pin_nets", {}).items()):
+            print(f"{corner}: the {clock} pin drives {total:.4f} pF, {wire:.4f} pF of it wire, to {loads} loads, the "
+                  f"farthest {farthest:.0f} um away")
     print("times in ns from the clock port; each arrival is midway between early and late, skew is the latest less "
           "the earliest, and lead is the core_clk register mean less the sram pins' mean")
 

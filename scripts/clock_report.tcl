@@ -114,4 +114,26 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "figure %s utilization cells %.0f macros %.0f core %.0f" $corner $cell_area $macro_area $core_area]
+
+# the net behind each clock pin: its load on the chip's driver and how far it runs before a stage
+foreach clock {core_clk ro_clk} {
+  sta::redirect_string_begin
+  report_net -digits 4 $clock
+  set report [sta::redirect_string_end]
+  if {![regexp -line {^ Total capacitance: (?:\S+-)?(\S+)$} $report -> total] ||
+      ![regexp -line {^ Wire capacitance: (?:\S+-)?(\S+)$} $report -> wire]} {
+    error "cannot read report_net of $clock"
+  }
+  set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set farthest 0.0
+  set loads 0
+  foreach iterm [[$block findNet $clock] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / double($dbu)}]
+    set farthest [expr {max($farthest, $distance)}]
+    incr loads
+  }
+  puts [format "figure %s pin_net %s total_pf %.4f wire_pf %.4f loads %d farthest_um %.0f" $corner $clock $total \
+    $wire $loads $farthest]
+}
 puts "clock report done"

@@ -18,6 +18,23 @@ gds = "$build/6_final.gds"
 committed = "signoff/tsm_power.toml"
 built = "$grid_build/tsm_power.toml"
 
+# the committed hand-off views are those of this layout
+[[rebuilt]]
+committed = "$views/tsm.lef"
+built = "$build/handoff/tsm.lef"
+
+[[rebuilt]]
+committed = "$views/tsm_*.lib"
+built = "$build/handoff/tsm_*.lib"
+
+[[rebuilt]]
+committed = "$views/tsm_*.sdc"
+built = "$build/handoff/tsm_*.sdc"
+
+[[rebuilt]]
+committed = "$views/tsm_pin_order.csv"
+built = "$build/handoff/tsm_pin_order.csv"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

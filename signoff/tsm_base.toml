@@ -3,3 +3,4 @@
 build = "build/tsm"
 design = "design.json"
 grid_build = "$build"
+views = "handoff/base"

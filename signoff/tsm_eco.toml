@@ -7,6 +7,7 @@ build = "build/tsm_eco"
 base_build = "build/tsm"
 design = "build/tsm_eco/design.json"
 grid_build = "$base_build"
+views = "handoff/eco"
 
 # the eco keeps the base's macros, pins, clock tree and untouched cells
 [frozen]

@@ -174,21 +174,73 @@ def cell_count(args):
     return passed
 
 
+# the committed slow view with link_data[0]'s setup arc for a rising input 100 ps longer
+def edit_setup_arc(views, bad):
+    shutil.rmtree(bad, ignore_errors=True)
+    shutil.copytree(views, bad)
+    library = bad / "tsm_slow.lib"
+    text = library.read_text()
+    start = text.index('pin("link_data[0]")')
+    arc = text.index("timing_type : setup_rising;", start)
+    match = re.compile(r'(rise_constraint\(scalar\) \{\s*values\(")([^"]+)("\))').search(text, arc)
+    if not match or match.start() > text.index('pin("', start + 1):
+        raise RuntimeError(f"no setup arc of link_data[0] in {library}")
+    value = float(match.group(2)) + 0.1
+    library.write_text(text[:match.start(2)] + f"{value:.5f}" + text[match.end(2):])
+    return f"{library} with the setup arc of link_data[0] (rising) 100 ps longer"
+
+
+def boundary_timing(args):
+    bad = args.out / "boundary_timing" / "views"
+    title = edit_setup_arc(args.views, bad)
+    return expect_failure(title, [PYTHON, "scripts/boundary_timing.py", "--revision", "bad", str(args.build),
+                                  str(bad), "--corners", "slow", "--modes", "func", "--out",
+                                  str(args.out / "boundary_timing" / "run")],
+                          r"link_data\[0\] setup rise slack .* apart by")
+
+
+# the committed abstract with one link pin moved 1 um along the west edge
+def move_pin(lef, bad):
+    text = lef.read_text()
+    start = text.index("PIN link_data[0]\n")
+    match = re.compile(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;").search(text, start)
+    left, bottom, right, top = (float(value) for value in match.groups())
+    moved = f"RECT  {left:g} {bottom + 1:g} {right:g} {top + 1:g} ;"
+    bad.parent.mkdir(parents=True, exist_ok=True)
+    bad.write_text(text[:match.start()] + moved + text[match.end():])
+    return f"{bad} with link_data[0] 1 um north of its place"
+
+
+def abstract(args):
+    bad = args.out / "abstract" / "tsm.lef"
+    title = move_pin(args.views / "tsm.lef", bad)
+    return expect_failure(title, [PYTHON, "scripts/check_abstract.py", "--lef", str(bad), "--pin-order",
+                                  str(args.views / "tsm_pin_order.csv"), *args.abstract_args.split()],
+                          r"^FAIL pin link_data\[0\]: .* has no pin shape of its net there in the GDS")
+
+
 def main():
     parser = argparse.ArgumentParser(description="runs each of the project's own checks on a deliberately bad input")
-    parser.add_argument("check", choices=["scan-shift", "four-state", "clock-report", "cell-count"])
+    parser.add_argument("check", choices=["scan-shift", "four-state", "clock-report", "cell-count",
+                                          "boundary-timing", "abstract"])
     parser.add_argument("--db", type=Path, help="database for scan-shift, clock-report and cell-count")
     parser.add_argument("--chains", type=Path, help="chain report for scan-shift")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--build", type=Path, help="build folder for boundary-timing")
+    parser.add_argument("--views", type=Path, help="committed views for boundary-timing and abstract")
+    parser.add_argument("--abstract-args", default="", help="the abstract check's arguments besides the LEF")
     args = parser.parse_args()
-    if args.check != "four-state" and args.db is None:
+    if args.check in ("boundary-timing", "abstract"):
+        if args.views is None or (args.check == "boundary-timing" and args.build is None):
+            parser.error(f"{args.check} needs --views, and boundary-timing --build")
+    elif args.check != "four-state" and args.db is None:
         parser.error(f"{args.check} needs --db")
     if args.check == "scan-shift" and args.chains is None:
         parser.error("scan-shift needs --chains")
     args.out = args.out.resolve()
     try:
         passed = {"scan-shift": scan_shift, "four-state": four_state, "clock-report": clock_report,
-                  "cell-count": cell_count}[args.check](args)
+                  "cell-count": cell_count, "boundary-timing": boundary_timing, "abstract": abstract}[args.check](args)
     except Exception as error:
         print(f"error: {error}")
         passed = False
