@@ -227,7 +227,6 @@ def main():
     parser.add_argument("--revision", action="append", nargs=3, metavar=("NAME", "BUILD", "VIEWS"), required=True,
                         help="a revision's name, build folder (6_final.odb and its corner SPEF) and view folder")
     parser.add_argument("--out", type=Path, required=True)
-    parser.add_argument("--summary", type=Path, help="the per-interface summary, written when every session ran")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     parser.add_argument("--tolerance-ps", type=float, default=20.0,
@@ -237,7 +236,8 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
 
     failures = []
-    lines = []
+    frames = []
+    rows_out = []
     with ThreadPoolExecutor(args.jobs) as pool:
         for revision, build, views in args.revision:
             try:
@@ -246,23 +246,35 @@ def main():
                 failures.append(str(error))
                 continue
             failures.extend(revision_failures)
-            for (corner, mode), (frame, flat, model) in sorted(results.items()):
+            for (corner, mode), (frame, flat, model) in sorted(results.items(), key=lambda item: (
+                    CORNERS.index(item[0][0]), MODES.index(item[0][1]))):
                 tolerance = args.tolerance_ps / 1000.0
                 rows, misses = compare(revision, corner, mode, flat, model, tolerance)
                 failures.extend(misses)
                 for clock, (reference, late, early, _, _) in sorted(frame.items()):
-                    lines.append(f"frame {revision} {corner} {mode} {clock} late {late:.4f} early {early:.4f} "
-                                 f"reference {reference}")
+                    frames.append((revision, corner, mode, clock, f"{late:.3f}", f"{early:.3f}", reference))
                 for (interface, check), row in sorted(rows.items(), key=lambda item: (
                         [name for name, _ in INTERFACES].index(item[0][0]), item[0][1])):
                     worst = lambda value: "untimed" if value is None else f"{value:.3f}"
-                    lines.append(f"{revision}|{corner}|{mode}|{interface}|{check}|{row['ports']}|"
-                                 f"{worst(row['worst_flat'])}|{worst(row['worst_model'])}|"
-                                 f"{row['worst_difference'] * 1000:.1f}|{row['port']}|{tolerance * 1000:.1f}")
+                    carried = "not carried" not in check
+                    rows_out.append((revision, corner, mode, interface, check, str(row["ports"]),
+                                     worst(row["worst_flat"]), worst(row["worst_model"]) if carried else "-",
+                                     f"{row['worst_difference'] * 1000:.1f}" if carried else "-",
+                                     row["port"] or "-"))
 
+    # one table of the frames and one of the interfaces, in columns
+    def table(header, rows):
+        widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+        return ["  ".join(str(cell).ljust(width) for cell, width in zip(line, widths)).rstrip()
+                for line in [header, *rows]]
+
+    lines = [f"tolerance {args.tolerance_ps:.0f} ps; slacks in ns are the worst of each interface, the difference "
+             f"is the largest of its ports (view less layout)", ""]
+    lines += table(("revision", "corner", "mode", "clock", "late_ns", "early_ns", "reference register"), frames)
+    lines.append("")
+    lines += table(("revision", "corner", "mode", "interface", "check", "ports", "layout_ns", "view_ns", "diff_ps",
+                    "port"), rows_out)
     (args.out / "summary.txt").write_text("\n".join(lines) + "\n")
-    if args.summary and not failures:
-        args.summary.write_text("\n".join(lines) + "\n")
     for failure in failures[:40]:
         print(f"FAIL {failure}")
     if len(failures) > 40:
@@ -270,7 +282,7 @@ def main():
     if failures:
         print(f"boundary timing: FAIL, {len(failures)} misses")
         return 1
-    print(f"boundary timing: PASS, {len(lines)} summary lines in {args.out / 'summary.txt'}")
+    print(f"boundary timing: PASS, {len(rows_out)} interface rows in {args.out / 'summary.txt'}")
     return 0
 
 
