@@ -119,13 +119,7 @@ if {$view eq "abstract"} {
   read_constraints $func_sdc
 
   # each edge is ideal at its pin but has the slew of the driving cell, which the first stage behind it feels
-  dict for {port slews} $pin_slews {
-    lassign $slews max_rise max_fall min_rise min_fall
-    set_input_transition -max -rise $max_rise [get_ports $port]
-    set_input_transition -max -fall $max_fall [get_ports $port]
-    set_input_transition -min -rise $min_rise [get_ports $port]
-    set_input_transition -min -fall $min_fall [get_ports $port]
-  }
+  set_pin_slews $pin_slews
 
   # delay arcs of the tool's model, which leaves out the derates, and the port timing with them
   file mkdir $build/handoff_work

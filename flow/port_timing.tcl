@@ -13,3 +13,14 @@ proc port_slack {port side edge} {
   }
   return [format %.5f $value]
 }
+
+# an ideal edge at each input pin, with the slews given as {port {max_rise max_fall min_rise min_fall}}
+proc set_pin_slews {pin_slews} {
+  dict for {port slews} $pin_slews {
+    lassign $slews max_rise max_fall min_rise min_fall
+    set_input_transition -max -rise $max_rise [get_ports $port]
+    set_input_transition -max -fall $max_fall [get_ports $port]
+    set_input_transition -min -rise $min_rise [get_ports $port]
+    set_input_transition -min -fall $min_fall [get_ports $port]
+  }
+}

@@ -72,16 +72,6 @@ proc ideal_clock_pins {pin_slews} {
   }
 }
 
-proc set_pin_slews {pin_slews} {
-  dict for {port slews} $pin_slews {
-    lassign $slews max_rise max_fall min_rise min_fall
-    set_input_transition -max -rise $max_rise [get_ports $port]
-    set_input_transition -max -fall $max_fall [get_ports $port]
-    set_input_transition -min -rise $min_rise [get_ports $port]
-    set_input_transition -min -fall $min_fall [get_ports $port]
-  }
-}
-
 proc read_pin_slews {text} {
   set pin_slews {}
   foreach line [split [string trim $text] ";"] {
