@@ -29,7 +29,7 @@ views: handoff handoff-eco
 	cp $(HANDOFF_VIEWS:%=$(ECO_BUILD)/handoff/%) handoff/eco/
 
 define handoff_stage
-	@mkdir -p $(2)/logs $(2)/handoff
+	@mkdir -p $(2)/logs $(2)/handoff $(2)/handoff_work
 	@start=$$(date +%s); \
 	BUILD=$(2) $(3) $(OPENROAD) -exit -no_init -log $(2)/logs/$(1).log $(4) > $(2)/logs/$(1).out 2>&1 \
 	  || { tail -40 $(2)/logs/$(1).out; echo "$(1) failed, log in $(2)/logs/$(1).log"; exit 1; }; \
