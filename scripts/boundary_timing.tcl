@@ -136,14 +136,20 @@ if {$side eq "flat"} {
 
   # the chip's frame: an ideal edge at the block's clock pin, so every budget of the block's own
   # constraints is moved by the arrival of its reference register from that pin, late for setup and early
-  # for hold; a bound that ignores clock latency keeps the launch of the block's own frame, behind the
-  # driving cell, since no clock pin takes part in it
+  # for hold. The block's constraints derate the driving cell at the clock pin too, late where an input
+  # is launched and early where it is captured; in the chip that cell is the chip's, so the spread that
+  # its derate gives is kept on the inputs here. A bound that ignores clock latency keeps the launch of
+  # the block's own frame, behind the driving cell, since no clock pin takes part in it.
   set frame {}
+  set input_frame {}
   set block_frame {}
   foreach line [split [string trim $::env(FRAME)] ";"] {
     lassign $line clock late early block_late block_early
+    set spread [expr {($block_late - $late) - ($block_early - $early)}]
     dict set frame $clock max $late
     dict set frame $clock min $early
+    dict set input_frame $clock max [expr {$late + $spread}]
+    dict set input_frame $clock min [expr {$early - $spread}]
     dict set block_frame $clock max $block_late
     dict set block_frame $clock min $block_early
   }
@@ -180,8 +186,9 @@ if {$side eq "flat"} {
     if {![string is double -strict $delay] || ![dict exists $::frame $clock]} {
       error "unread delay: $arguments"
     }
+    set moves [expr {$sign > 0 ? $::input_frame : $::frame}]
     foreach side $sides {
-      set call [concat [list $command] $flags [list -$side [expr {$delay + $sign * [dict get $::frame $clock $side]}] $ports]]
+      set call [concat [list $command] $flags [list -$side [expr {$delay + $sign * [dict get $moves $clock $side]}] $ports]]
       eval $call
       if {$sign > 0} {
         foreach port $ports {
