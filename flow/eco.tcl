@@ -560,29 +560,73 @@ foreach inst $held {
 check_placement -verbose -report_file_name $reports/eco_placement.rpt
 global_connect
 
-# only the nets whose pins changed are routed again
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+# only the nets whose pins changed since the signatures were taken are routed again
+proc route_changed_nets {signatures suffix} {
+  set touched 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]}]
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched $changed
   }
-  set name [$net getName]
-  set changed [expr {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]}]
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched $changed
-}
-puts "nets routed again: $touched"
-end_incremental_route $reports/eco_congestion.rpt
-set route_args [list -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 0
-  global_connect
+  puts "nets routed again: $touched"
+  end_incremental_route $::reports/eco_congestion$suffix.rpt
+  set route_args [list -output_drc $::reports/eco_route_drc$suffix.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
+  for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 0
+    global_connect
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::reports/eco_antennas$suffix.rpt
+  return $touched
 }
-check_antennas -report_file $reports/eco_antennas.rpt
+set touched [route_changed_nets $signatures ""]
+
+# base nets that the router moved aside for the new wires can grow past their driver's limit (in run f07
+# one read-data net grew from 274 to 302 fF, against 300); each such net gets a strong buffer after its
+# driver, which the frozen logic allows, and the nets that this splits are routed again
+set routed $build/6_eco_routed.odb
+write_db $routed
+exec env DB=$routed SPEF=$build/6_eco_routed.spef BUILD=$build openroad -exit -no_init flow/extract.tcl \
+  >@ stdout 2>@ stderr
+read_corner_spefs $build/6_eco_routed.spef {slow fast}
+set electrical [llength [concat [violator_drivers max_capacitance] [violator_drivers max_slew]]]
+puts "drivers over a capacitance or slew limit after routing: $electrical"
+if {$electrical} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set signatures [$net getName] [net_signature $net]
+    }
+  }
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend held $inst
+    }
+  }
+  set before [llength [$block getInsts]]
+  buffer_violators max_capacitance
+  buffer_violators max_slew
+  incr cell_count [expr {[llength [$block getInsts]] - $before}]
+  foreach inst $held {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose -report_file_name $reports/eco_placement_electrical.rpt
+  global_connect
+  incr touched [route_changed_nets $signatures _electrical]
+}
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
