@@ -20,28 +20,29 @@ cells added and 300 moved.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 26 20 20
+   :widths: 12 18 18 30 22
 
    * - Revision
      - Build folder
-     - Hand-off views
-     - Command
+     - Committed views
+     - Commands
      - ``late_enable``
    * - base
      - ``build/tsm``
-     - ``build/tsm/handoff``
-     - ``make handoff``
+     - ``handoff/base``
+     - ``make handoff``, then ``make views``
      - reserved, no effect
    * - ``eco``
      - ``build/tsm_eco``
-     - ``build/tsm_eco/handoff``
-     - ``make handoff-eco``
+     - ``handoff/eco``
+     - ``make handoff-eco``, then ``make views``
      - control bit 2, reset 0
 
-Both revisions were built in run f06 (release 1.0), the ``eco`` revision by
+Both revisions were built in run f07 (release 1.1), the ``eco`` revision by
 its scripted stage on the base revision's routed database, and both were
-signed off there (SIGNOFF PASS of ``tsm`` and ``tsm-eco``); the README gives
-the figures and the outcome of the release runs.
+signed off there (SIGNOFF PASS of ``tsm`` and ``tsm-eco``). The README gives
+the figures and the outcome of the release runs. Every figure on this page is
+of run f07 unless it names another run.
 
 Outline and layers
 ------------------
@@ -95,10 +96,10 @@ run east to west.
 The block's static drop is judged with the feed at the crossings of its
 TopMetal1 straps with TopMetal2 straps of the same net every 100 um, ``VDD``
 at y = 50 um + 100 *k* and ``VSS`` at y = 100 *k* (die coordinates). With
-that feed run f01
-measured 0.073% (0.88 mV) against the limit of 3% for each rail. A chip grid
-that feeds the block more sparsely must allow for a larger drop inside the
-block, and the chip's own drop adds to the block's.
+that feed the sign-off command measured 0.083% on ``VDD`` (0.99 mV) and
+0.106% on ``VSS`` (1.28 mV) in run f07, against the limit of 3% for each rail.
+A chip grid that feeds the block more sparsely must allow for a larger drop
+inside the block, and the chip's own drop adds to the block's.
 
 Clocks and resets
 -----------------
@@ -127,20 +128,15 @@ Clock insertion
 ^^^^^^^^^^^^^^^
 
 The block builds its own tree for each clock. Its insertion delay runs from
-the clock pin, driven by an ``sg13g2_buf_4``, to the clock pin of each
-register. A register's arrival is taken midway between its early and late
-path with the 5% on-chip variation of the SDC, and the SRAM clock pins are
-not counted. The port budgets count from the mean of these arrivals, so the
-chip's clock must reach the block's clock pin earlier than the clock of the
-chip registers that exchange data with the block, by the mean insertion, or
-the boundary paths miss their budgets.
+the clock pin to the clock pin of each register. A register's arrival is
+taken midway between its early and late path with the 5% on-chip variation of
+the SDC, and the SRAM clock pins are not counted. The port budgets of the
+block's own constraints count from the mean of these arrivals, with the
+clock pin driven by an ``sg13g2_buf_4``.
 
-The figures below come from the project's clock report (``make
-clock-report``) on the databases of run f06, with the parasitics of each
-corner, the signed-off databases of release 1.0. There, sign-off's mean
-arrival of ``core_clk`` at slow was 2.317 ns on the ``eco`` revision against
-the report's 2.316 ns (on run f01's database the two agreed within 2 ps at
-every corner).
+The project's clock report (``make clock-report``, run f07, each corner's
+parasitics) gives these arrivals from the clock source ahead of the
+``sg13g2_buf_4``, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -148,54 +144,122 @@ every corner).
 
    * - Clock
      - Corner
-     - Mean (ns)
-     - Earliest (ns)
-     - Latest (ns)
+     - Mean
+     - Earliest
+     - Latest
      - ``eco`` revision
    * - ``core_clk``
      - slow
-     - 2.316
-     - 2.088
-     - 2.708
-     - 2.316 mean
+     - 2.279
+     - 2.063
+     - 2.619
+     - 2.278 mean
    * - ``core_clk``
      - typical
-     - 1.477
-     - 1.322
-     - 1.727
-     - 1.477 mean
+     - 1.451
+     - 1.306
+     - 1.657
+     - 1.451 mean
    * - ``core_clk``
      - fast
-     - 1.010
-     - 0.905
-     - 1.174
-     - 1.010 mean
+     - 0.993
+     - 0.896
+     - 1.129
+     - 0.993 mean
    * - ``ro_clk``
      - slow
-     - 1.284
-     - 1.137
-     - 1.310
-     - 1.286 mean
+     - 1.299
+     - 1.134
+     - 1.364
+     - 1.302 mean
    * - ``ro_clk``
      - typical
-     - 0.818
-     - 0.723
-     - 0.839
-     - 0.819 mean
+     - 0.830
+     - 0.720
+     - 0.879
+     - 0.831 mean
    * - ``ro_clk``
      - fast
-     - 0.562
-     - 0.494
-     - 0.578
-     - 0.562 mean
+     - 0.570
+     - 0.492
+     - 0.610
+     - 0.571 mean
 
-The wire from the ``core_clk`` pin to the root of the tree is long, and the
-pin presents about 0.21 pF (slow Liberty view of run f01's database), so the
-delay of the chip's driver into that load is part of the insertion. The
-Liberty views state the insertion as clock tree path arcs from an ideal edge
-at the pin, which read lower than the table by the delay of the
-``sg13g2_buf_4``. A chip that drives the pin with another cell must time the
-block with its own driver and the Liberty views, not with the table.
+Clock budget for the chip
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The chip times the block from an ideal edge at the block's clock pin, through
+the Liberty views. For the block's port budgets to hold, the chip's clock
+must reach the block's clock pin earlier than the clock of the chip registers
+that exchange data with the block, by the block's insertion from the pin to
+the register whose arrival is nearest the mean. That insertion, late and
+early, is in the table below. The boundary timing check measures it on the
+layout with an ideal edge at the pin and the slew of an ``sg13g2_buf_4``
+(``make boundary-timing``, run f07, base revision; the ``eco`` revision reads
+within 2 ps). With the clock skewed so, an input launched by the chip
+arrives at the pin at most 3.3 ns (links) or 5.5 ns (readout) after the
+chip's edge at its register, and an output is given to the chip at least
+4.2 ns (track finder) or 5.0 ns (readout) before the next edge there, as
+the specification states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 16 20 22
+
+   * - Clock pin
+     - Corner
+     - Insertion, late (ns)
+     - Insertion, early (ns)
+     - Pin load (pF)
+     - Of it wire (pF)
+   * - ``core_clk``
+     - slow
+     - 2.264
+     - 2.048
+     - 0.109
+     - 0.091
+   * - ``core_clk``
+     - typical
+     - 1.452
+     - 1.313
+     - 0.100
+     - 0.082
+   * - ``core_clk``
+     - fast
+     - 1.004
+     - 0.909
+     - 0.092
+     - 0.072
+   * - ``ro_clk``
+     - slow
+     - 1.253
+     - 1.134
+     - 0.098
+     - 0.082
+   * - ``ro_clk``
+     - typical
+     - 0.810
+     - 0.733
+     - 0.090
+     - 0.073
+   * - ``ro_clk``
+     - fast
+     - 0.568
+     - 0.514
+     - 0.083
+     - 0.064
+
+The pin load is the capacitance of the net behind the pin, as the clock
+report reads it from each corner's parasitics, and it is the pin capacitance
+of the Liberty views. Most of it is wire. The ``core_clk`` pin drives the
+tree's first buffer 167 um from the pin and the first delay cell of the early
+SRAM clock 787 um from it (Manhattan distance), and the ``ro_clk`` pin drives
+its first buffer 478 um from the pin, at the height of the north channel. A
+chip's timer sees that net only as a lumped load, so the delay of the chip's
+driver into it is misjudged, and the longer wire makes the block's insertion
+depend on the driver's strength. This is a known weakness of the layout. The
+cause is the wire from each clock pin to its tree, and a buffer at each clock
+pin would remove it. That change belongs to a layout release.
 
 Port timing
 -----------
@@ -248,54 +312,130 @@ no access. There are no lockup latches, because no chain mixes clocks.
 Hand-off views
 --------------
 
-Each revision's views are written to the ``handoff`` folder of its build
-folder. Both revisions name their files alike.
+Each revision's views are built in the ``handoff`` folder of its build
+folder, and both revisions name their files alike. The small views are
+committed in ``handoff/base`` and ``handoff/eco``. The first line of each
+names the make target, the scripts and the run that wrote it, and ``make
+views`` copies them there from a build. The sign-off command compares each
+committed view with the one just built (its ``rebuilt`` check, within 1% for
+Liberty figures), so the committed views are those of the signed-off layout.
+The GDS, netlist and SPEF stay in the build folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 34 12 54
 
    * - File
+     - Committed
      - Contents
-   * - ``tsm.gds``
-     - layout, with the standard cells and SRAMs from the kit
    * - ``tsm.lef``
-     - abstract: outline, pins, and obstructions on Metal1 to TopMetal1
-   * - ``tsm.v``
-     - netlist, without fill cells
+     - yes
+     - abstract: outline, pins, and an obstruction over the whole die on
+       Metal1 to TopMetal1 that leaves each pin clear by the layer's
+       narrowest spacing (0.21 um on Metal2 to Metal4, 1.64 um on
+       TopMetal1), so that a chip wire or via reaches a pin without meeting
+       it; nothing on TopMetal2
    * - ``tsm_slow.lib``, ``tsm_typ.lib``, ``tsm_fast.lib``
-     - timing models of the ``func`` mode at 1.08 V 125 C, 1.20 V 25 C and
+     - yes
+     - timing views of the ``func`` mode at 1.08 V 125 C, 1.20 V 25 C and
        1.32 V -40 C (the SRAM view of the fast corner is the kit's -55 C
        one), each made in a session of its own with that corner's
        parasitics
-   * - ``tsm_slow.spef``, ``tsm_typ.spef``, ``tsm_fast.spef``
-     - parasitics of each RC corner, one extraction with the kit's rules and
-       its capacitance scaled by 1.12, 1.0 and 0.88, as sign-off reads them
    * - ``tsm_func.sdc``, ``tsm_shift.sdc``
+     - yes
      - the block's constraints of both modes
    * - ``tsm_pin_order.csv``
+     - yes
      - the pin order above
+   * - ``tsm.gds``
+     - no
+     - layout, with the standard cells and SRAMs from the kit
+   * - ``tsm.v``
+     - no
+     - netlist, without fill cells
+   * - ``tsm_slow.spef``, ``tsm_typ.spef``, ``tsm_fast.spef``
+     - no
+     - parasitics of each RC corner, one extraction with the kit's rules and
+       its capacitance scaled by 1.12, 1.0 and 0.88, as sign-off reads them
 
-The timing models use the cell library views in the OpenROAD flow's platform
+The timing views use the cell library views in the OpenROAD flow's platform
 files, the copy that the sign-off command times with. The SDC files source
 the sign-off command's helper to find the register nearest the mean clock
 arrival, so they serve for timing the block alone.
 
+Timing views
+^^^^^^^^^^^^
+
+OpenSTA's ``write_timing_model`` gives each view its pins, pin capacitances,
+output slew tables and clock tree path arcs. Its delays leave out the
+constraints' derates and start from an edge without slew. Held to run f06's
+layout by the boundary check below, the views of release 1.0 read input hold
+up to 0.24 ns, input setup up to 0.11 ns and output setup up to 0.09 ns better
+than the layout at slow, and the release of ``core_rst_n`` 2 ns better. The values of the arcs are therefore measured
+on the layout in the chip's frame. Each clock and data input gets an ideal
+edge at its pin with the slew that an ``sg13g2_buf_4`` gives it there, every
+port delay is zero, the constraints' 5% derates stay, and the clock
+uncertainty is left to the chip.
+
+* A setup arc is the period less the port's setup slack, with late data
+  against an early clock. A hold arc is the negative of the port's hold
+  slack, with early data against a late clock. Both are given for a rising
+  and a falling input.
+* A delay arc is taken from the arrival at the constraints' 10 fF load,
+  without derate: the mean of the late arrival over 1.05 and the early
+  arrival over 0.95. Its table over load is moved to that value at 10 fF.
+* An output pin has no capacitance of its own, because the delay arcs hold
+  the block's wire to the pin.
+
+The chip then derates the delay arcs as it derates any cell, while the setup
+and hold arcs already hold the block's own variation, since a timing check is
+not derated. The views carry the ``func`` mode alone. The following are not
+in them:
+
+* a reset's assertion, which reaches the registers through their
+  asynchronous clear and meets no check. The release is a setup arc against
+  the clock, from the block's bound of 4.0 ns (``core_rst_n``) or 5.0 ns
+  (``ro_rst_n``), and the chip must bound the reset to the pin in the same
+  way;
+* the reset pins in ``shift`` mode, where each bypasses its synchronizer and
+  reaches every register of its domain. The tester holds both resets
+  inactive while it shifts;
+* ``scan_en`` and ``scan_mode``, which the block's constraints hold constant
+  in both modes.
+
 What was checked
 ^^^^^^^^^^^^^^^^
 
-``make handoff`` and ``make handoff-eco`` were run on the signed-off
-databases of run f06 and wrote every file above for both revisions. Each
-Liberty view was written in an OpenROAD session with only its corner loaded;
-the base views' own timing reads setup +0.277, +2.022 and +2.349 ns and hold
-+0.184, +0.124 and +0.059 ns at slow, typical and fast. In earlier checks on
-copies of run f01's database, the LEF macro had the size of the die, its 853
-pins matched the database's ports in name, direction, layer and shape, it had
-obstructions on Metal1 to TopMetal1 and none on TopMetal2, and the pins of
-each Liberty view matched the netlist's ports; those comparisons were not
-repeated on f06's views.
+In run f07, ``make handoff``, ``handoff-eco`` and ``views`` wrote every file
+above for both revisions from the signed-off databases, and the release runs'
+``rebuilt`` check found the committed views equal to the ones built again.
+Two own checks hold the committed views to the layout, on both revisions.
 
-The following were not checked:
+* ``make boundary-timing`` times every port of the layout flat, with each
+  corner's parasitics and each mode's constraints, and then through the
+  committed Liberty view of that corner inside a wrapper with the same ports,
+  external delays, drivers and loads. The wrapper is timed in the chip's
+  frame, with an ideal edge at each clock pin. Each budget of the block's
+  constraints is moved there by the arrival of its reference register from
+  that edge, late for setup and early for hold. An input is moved further by
+  the spread that the constraints' derate of the clock pin's driving cell
+  gives between its launch and its capture (13 ps for ``core_clk`` and 10 ps
+  for ``ro_clk`` at slow), because in the chip that cell is the chip's own.
+  A reset bound, which ignores clock latency, keeps the block's frame. Every
+  port's setup and hold slack, for a rising and a falling edge, must agree
+  within 20 ps. What remains is the delay of each data pin's driver, which
+  the wrapper times into the view's lumped pin load and the layout into the
+  pin's wire, up to 12 ps in run f07. The per-interface summary is
+  ``runs/f07_boundary_timing.txt``. With one setup arc of the slow view made
+  100 ps longer, the check failed on that port (``make
+  boundary-timing-bad``).
+* ``make abstract`` finds each pin shape of the committed LEF in the GDS, on
+  the same layer and place as a pin shape of its own net and with its label,
+  and each signal pin on the edge, layer and position of the committed pin
+  order. It checks that the LEF has the die's size, that every routing layer
+  is obstructed over the die but for each pin and its clearance, with
+  nothing over a pin and nothing on TopMetal2, and that each supply net has
+  35 TopMetal1 straps at a pitch of 60 um. With one link pin moved by 1 um,
+  the check failed on that pin (``make abstract-bad``).
 
-* the Liberty views and SDC in a chip-level timing run;
-* the LEF and GDS in a chip-level DRC or LVS.
+The views were not used in a chip-level timing, DRC or LVS run.

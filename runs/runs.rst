@@ -137,3 +137,23 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - 0 (DRC), 0 (router)
      - 555,330
      - 37,323
+   * - f07 (release 1.1)
+     - e11b179, sign-off at e1b51fc
+     - GDS and full sign-off: SIGNOFF PASS
+     - 0.112
+     - 0
+     - 0.121 slow, 0.064 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 552,982
+     - 37,155
+   * - f07 eco
+     - 9f1fb81, sign-off at e1b51fc
+     - eco stage on f07's base, GDS and full sign-off: SIGNOFF PASS
+     - 0.119
+     - 0
+     - 0.123 slow, 0.063 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 555,771
+     - 37,347

@@ -10,70 +10,96 @@ outline on its own 100 MHz clock. Two revisions ship: the base, and `eco`,
 which keeps late segments under control bit `late_enable` and is built by a
 scripted change on the routed base database.
 
-<img src="runs/f06_routed_layout.png" width="420" alt="routed layout of run f06: SRAMs, placed cells, TopMetal1 wires and pin rows">
+<img src="runs/f07_routed_layout.png" width="420" alt="routed layout of run f07: SRAMs, placed cells, TopMetal1 wires and pin rows">
 
-Release 1.0 is run f06 (`runs/f06_release.rst`): the base built from a clean
-checkout of commit 29e7d9b, the eco stage at 1f5ccb8, and sign-off at commit
-932386d, whose stage inputs are the same. The RTL was
-frozen at commit 2bacd02 and changed once after it (commit fafc315, a copy of
-the crossing counters in each link channel; see the plan, RTL freeze). The
-outline is fixed: die 2,109.12 x 1,693.44 um.
+Release 1.1 is run f07 (`runs/f07_release.rst`). Every stage of both
+revisions was built by make from a clean checkout of commit e11b179, the eco
+stage again at 9f1fb81, and sign-off ran at commit e1b51fc, whose stage
+inputs are the same. Release 1.1 adds the hand-off views to the repository
+(`handoff/base`, `handoff/eco`) and two own checks that hold them to the
+signed-off layout, states the clock budget that the chip must meet, and
+moves the post-route stage's congestion report into the build folder. It
+also gives the eco stage a round that buffers a base net which the eco's
+routing pushes past its driver's limit, which this run's rebuilt base needed
+(see the run record). The RTL and the constraints are those of release 1.0.
+The RTL was frozen at commit 2bacd02 and changed once after it (commit
+fafc315, a copy of the crossing counters in each link channel; see the plan,
+RTL freeze). The outline is fixed: die 2,109.12 x 1,693.44 um.
 
 **Both revisions are signed off.** The sign-off command's verdict under the
 release bars (`signoff run signoff/tsm.toml --release`) is SIGNOFF PASS for
 the base (`tsm`, 31 checks passed) and for the eco revision (`tsm-eco`, 32
-checks passed), and no item is pending (there is no `signoff/pending`). What sign-off
-noted without failing, and what was not checked, is listed below and in the
-run record.
+checks passed), with the committed views found equal to the ones built, and
+no item is pending (there is no `signoff/pending`). The own checks pass on
+both revisions. What sign-off noted without failing, and what was not
+checked, is listed below and in the run record.
+
+## Releases
+
+| Release | Commit | What changed | Verdicts |
+|---|---|---|---|
+| 1.0 | 91edf1a (tag `v1.0`); run f06, sign-off at 932386d | first release of both revisions | SIGNOFF PASS `tsm` (31 checks) and `tsm-eco` (32 checks) under `--release` |
+| 1.1 | e1b51fc, where both release runs passed (tag `v1.1` on the commit of their records); run f07 | hand-off views committed and held to the layout (`rebuilt`, boundary timing, abstract); timing views with the block's on-chip variation; clock budget for the chip; congestion report under the build folder; the eco stage buffers base nets that its routing pushes past a limit | SIGNOFF PASS `tsm` (31 checks) and `tsm-eco` (32 checks) under `--release` |
+
+Each release rebuilds from its commit with `make record` (whose figures the
+release's `runs/signoff.csv` holds) and `make release`. The layout of
+release 1.1 is not the same as that of release 1.0. The stages before
+detailed placement gave the same databases, but the detailed placer's
+mirroring pass mirrored 13,405 instances in run f07 against 13,407 in run
+f06 from the same database, and every later stage differs from there. The
+figures below are therefore those of run f07.
 
 ## Targets and results
 
-Measured in run f06: every stage of the base built with make in a clean
-checkout, sign-off of each revision with `--record` (`make record`), then
-`signoff run signoff/tsm.toml --release` on each: SIGNOFF PASS for both, with
-the record of `runs/signoff.csv` compared.
+Measured in run f07: every stage of both revisions built with make in a
+clean checkout, sign-off of each revision with `--record` (`make record`),
+then `make release`, which runs `signoff run signoff/tsm.toml --release` on
+each, with the record of `runs/signoff.csv` compared.
 
 | Target (specification) | Base, measured | Status |
 |---|---|---|
-| core clock 120.24 MHz, setup at slow 1.08 V 125 C with 5% OCV, 250 ps uncertainty | WNS +0.277 ns (func, slow, sign-off's parasitics) | met |
-| hold at slow and fast, 50 ps uncertainty | +0.178 ns slow, +0.059 ns fast | met |
+| core clock 120.24 MHz, setup at slow 1.08 V 125 C with 5% OCV, 250 ps uncertainty | WNS +0.112 ns (func, slow, sign-off's parasitics) | met |
+| hold at slow and fast, 50 ps uncertainty | +0.121 ns slow, +0.064 ns fast | met |
 | readout clock 100 MHz, asynchronous to core | no path joins the two clocks (constraint check); readout paths met | met |
 | scan shift 50 MHz | setup and hold met in `shift` at every corner | met |
 | port budgets (links 3.3 ns in, track finder 4.2 ns out, readout 5.5 in, 5.0 out) | worst port slacks in the table below | met |
 | throughput one crossing per three cycles | 3 cycles per crossing (workload run) | met |
 | latency at most 10 cycles from the first buffer read | 7 cycles | met |
-| size about 32,000 placed cells (`WINNERS` 2 to 6) | 37,130 placed cells at `WINNERS` = 2 | estimate, nearest in range |
+| size about 32,000 placed cells (`WINNERS` 2 to 6) | 37,155 placed cells at `WINNERS` = 2 | estimate, nearest in range |
 | outline 1.25:1 at 46% starting utilization, fixed at RTL freeze | die 2,109.12 x 1,693.44 um; 46.61% in that outline after the RTL change | met |
 | edges: links and scan west, output east, readout north and south | held by the floorplan check | met |
 | layers Metal1 to TopMetal1, TopMetal2 left to the chip | no wire on TopMetal2 | met |
-| static IR drop 3% per rail | 0.084% VDD, 0.069% VSS, feed at the chip's TopMetal2 crossings | met |
+| static IR drop 3% per rail | 0.083% VDD, 0.106% VSS, feed at the chip's TopMetal2 crossings | met |
 | no pin-access failures on SRAM or port pins | 0 router violations, routing check clean | met |
 | DRC and LVS | 0 DRC markers, LVS clean | met |
-| clock slew at clock pins, 150 ps at typical | 89.8 ps at worst, none of 3,120 pins over | met |
+| clock slew at clock pins, 150 ps at typical | 89.9 ps at worst, none of 3,120 pins over | met |
 | slew, capacitance and fanout limits | met at every corner and mode | met |
-| SRAM clock lead 0.5 to 0.7 ns at slow (plan) | 0.584 ns (own clock report) | met |
+| SRAM clock lead 0.5 to 0.7 ns at slow (plan) | 0.545 ns (own clock report) | met |
 | power (typical, workload run) | 78.8 mW | reported |
+| hand-off views equal to the signed-off layout | `rebuilt` passed; boundary timing within 20 ps at every port, corner and mode (worst 11.9 ps); abstract matches GDS, die and pin order | met |
 
 Worst port-path slack of each interface in ns, from sign-off's timing report
-of run f06 (setup at slow, hold the worst of slow, typical and fast):
+of run f07 (setup at slow, hold the worst of slow, typical and fast):
 
 | Interface | func setup | func hold | shift setup | shift hold |
 |---|---|---|---|---|
-| links in | 2.466 | 0.111 | 14.149 | 0.111 |
-| track finder out | 2.515 | 0.108 | 14.198 | 0.108 |
-| readout in | 2.515 | 0.281 | 12.515 | 0.281 |
-| readout out | 2.745 | 0.176 | 12.745 | 0.176 |
-| scan in | 1.368 | 0.112 | 13.051 | 0.112 |
-| scan out | 1.276 | 0.351 | 12.959 | 0.351 |
+| links in | 2.647 | 0.095 | 14.330 | 0.095 |
+| track finder out | 2.582 | 0.104 | 14.265 | 0.104 |
+| readout in | 2.466 | 0.285 | 12.466 | 0.285 |
+| readout out | 2.465 | 0.174 | 12.465 | 0.174 |
+| scan in | 1.306 | 0.154 | 12.990 | 0.154 |
+| scan out | 1.364 | 0.284 | 13.048 | 0.284 |
 
-Clock insertion at the register clock pins (own clock report, run f06, mean
-with earliest and latest, ns):
+Clock insertion at the register clock pins (own clock report, run f07, mean
+with earliest and latest, ns, from the clock source ahead of the pin's
+driving cell). The clock budget that the chip must meet, from an ideal edge
+at the pin, is in the integration notes.
 
 | Corner | core_clk registers | ro_clk registers | SRAM clock pins | SRAM lead |
 |---|---|---|---|---|
-| slow | 2.316 (2.088 to 2.708) | 1.284 (1.137 to 1.310) | 1.732 | 0.584 |
-| typical | 1.477 (1.322 to 1.727) | 0.818 (0.723 to 0.839) | 1.062 | 0.415 |
-| fast | 1.010 (0.905 to 1.174) | 0.562 (0.494 to 0.578) | 0.683 | 0.326 |
+| slow | 2.279 (2.063 to 2.619) | 1.299 (1.134 to 1.364) | 1.733 | 0.545 |
+| typical | 1.451 (1.306 to 1.657) | 0.830 (0.720 to 0.879) | 1.060 | 0.391 |
+| fast | 0.993 (0.896 to 1.129) | 0.570 (0.492 to 0.610) | 0.683 | 0.310 |
 
 The eco revision is built by `flow/eco.tcl` on the routed base database of
 the same run, and sign-off proves it equal to the patched RTL:
@@ -81,15 +107,15 @@ the same run, and sign-off proves it equal to the patched RTL:
 | Target (specification) | Eco revision, measured | Status |
 |---|---|---|
 | equivalent to the patched RTL, frozen macros, pins, clock tree and untouched cells | equiv, rtl and frozen passed | met |
-| at most 200 cells added | 191 as sign-off counts them, 0 of them repair buffers; 2 antenna diodes besides, which sign-off does not count | met |
-| at most 300 cells moved | 0 | met |
-| new flop on an existing clock leaf and scan chain | `late_enable` on the control word's leaf (2 sinks before), scan chain 5 | met |
-| setup at slow | WNS +0.276 ns | met |
-| hold at slow and fast | +0.177 ns slow, +0.059 ns fast | met |
+| at most 200 cells added | 192 as sign-off counts them: 191 of the change and one buffer on a base net that the eco's routing pushed past its capacitance limit | met |
+| at most 300 cells moved | 0 (none resized or removed) | met |
+| new flop on an existing clock leaf and scan chain | `late_enable` on the control word's clock leaf, scan chain 5 | met |
+| setup at slow | WNS +0.119 ns | met |
+| hold at slow and fast | +0.123 ns slow, +0.063 ns fast | met |
 | slew, capacitance, fanout | met at every corner and mode | met |
-| clock slew 150 ps at typical | 89.8 ps at worst | met |
-| bench of the revision, coverage, mutants | 11 runs pass; coverage and mutants passed | met |
-| own checks (scan shift, four-state, clock report, cell count) | passed: 3,121 flops in nine chains, SRAM lead 0.583 ns, 37,323 placed cells | met |
+| clock slew 150 ps at typical | 90.1 ps at worst | met |
+| bench of the revision, coverage, mutants | 11 runs pass; 310 of 310 lines, 114 of 114 branches; mutants 30 of 30 and 19 of 20 | met |
+| own checks (scan shift, four-state, clock report, cell count, boundary timing, abstract) | passed: 3,121 flops in nine chains, SRAM lead 0.545 ns, 37,347 placed cells, views within 11.8 ps | met |
 | DRC and LVS | 0 DRC markers, LVS clean | met |
 
 What sign-off noted without failing (both revisions): the equivalence and
@@ -102,13 +128,21 @@ extraction rules scaled by 1.12 and 0.88. Of the mutants, four are set aside
 by sign-off's rule and one control mutant survives (argued in the plan's
 verification section).
 
-Not checked, or weak, as known at release 1.0: the hand-off views were not
-used in a chip-level timing, DRC or LVS run; in run f06 the own four-state
-check of the eco revision ran on the base RTL (its make rule now runs the
-patched RTL, which passed on f06's checkout); the post-route stage writes an
-untracked file with an unreadable name into the checkout's root (a
-congestion report of `global_route -end_incremental`); the design has 37,130
-placed cells against the estimate of about 32,000 at the smallest `WINNERS`.
+Not checked, or weak, as known at release 1.1:
+
+* the hand-off views were not used in a chip-level timing, DRC or LVS run;
+* the timing views carry the `func` mode only: a reset's assertion, the
+  reset pins in `shift` mode and `scan_en` and `scan_mode` have no arcs (see
+  the integration notes, Timing views);
+* each clock pin drives a long wire before its tree (`core_clk` 0.109 pF,
+  the farthest load 787 um from the pin; `ro_clk` 0.098 pF, 478 um at slow),
+  which a chip's timer sees only as a lumped load; a buffer at each clock pin
+  would remove it, in a layout release;
+* the detailed placer's mirroring pass gave a different result from the same
+  database in runs f06 and f07, so a rebuild reproduces a release's figures
+  within the record's 2%, not exactly;
+* the design has 37,155 placed cells against the estimate of about 32,000 at
+  the smallest `WINNERS`.
 
 ## Layout of the repository
 
@@ -121,6 +155,7 @@ placed cells against the estimate of about 32,000 at the smallest `WINNERS`.
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | plan, interface, integration notes, design review |
+| `handoff/` | the committed hand-off views of the base (`base/`) and the eco revision (`eco/`) |
 | `runs/` | run table and records |
 
 ## Building
@@ -137,10 +172,11 @@ SIGNOFF PASS counts as signed off.
 | `make report` | synthesis through detailed placement, reports and layout picture |
 | `make signoff` | every stage to GDS, then `signoff run signoff/tsm.toml` and the own checks, then the same for the eco revision (`make eco-signoff`) |
 | `make eco-signoff` | the eco stage on the routed base, its views, the cell count, `signoff run signoff/tsm.toml -D variant=eco` and the own checks on it |
-| `make own-checks` | scan shift simulation, four-state simulation, clock report, cell count |
+| `make own-checks` | scan shift simulation, four-state simulation, clock report, cell count, boundary timing of the committed views, abstract against the GDS |
 | `make record` | `make signoff` with `--record`: both revisions' figures go to `runs/signoff.csv` |
-| `make release` | once that record is committed: `signoff run --release` on both revisions, then the hand-off views of both |
-| `make handoff`, `make handoff-eco` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC and pin order of each revision |
+| `make release` | once that record is committed: the views of both revisions, then `signoff run --release` on both |
+| `make handoff`, `make handoff-eco` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC and pin order of each revision, in its build folder |
+| `make views` | copies the small views of both revisions to `handoff/base` and `handoff/eco`, to be committed |
 
 Builds go to `build/tsm` (set `BUILD=` for another folder). A stage is
 rebuilt when the content of its inputs changes.
