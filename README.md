@@ -139,8 +139,9 @@ Not checked, or weak, as known at release 1.1:
   which a chip's timer sees only as a lumped load; a buffer at each clock pin
   would remove it, in a layout release;
 * the detailed placer's mirroring pass gave a different result from the same
-  database in runs f06 and f07, so a rebuild reproduces a release's figures
-  within the record's 2%, not exactly;
+  database in runs f06 and f07, so a rebuild does not reproduce a release's
+  layout exactly: run f07's setup slack came out 0.165 ns below run f06's,
+  and its eco stage needed the buffer round that f06's did not;
 * the design has 37,155 placed cells against the estimate of about 32,000 at
   the smallest `WINNERS`.
 
