@@ -124,3 +124,24 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_report.txt $(BUILD)/tsm_pow
 	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1;) \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+# power of a stage's database at the typical corner, with the workload activity of the last sign-off run;
+# make power-estimate POWER_STAGE=4_3_cts_repair judges a change before routing
+POWER_STAGE ?= 6_final
+POWER_SIGNOFF ?= build/signoff/tsm
+.PHONY: power-estimate power-breakdown
+power-estimate:
+	@test -f $(POWER_SIGNOFF)/activity/activity.tcl || { echo "no activity in $(POWER_SIGNOFF), run sign-off first"; exit 1; }
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	BUILD=$(BUILD) DB=$(BUILD)/$(POWER_STAGE).odb ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl \
+	  OUTPUT=$(BUILD)/reports/power_$(POWER_STAGE).tsv \
+	  $(if $(filter 6_final,$(POWER_STAGE)),SPEF=$(BUILD)/6_final_typ.spef) \
+	  $(OPENROAD) -exit -no_init -log $(LOGS)/power_$(POWER_STAGE).log flow/power_estimate.tcl > $(LOGS)/power_$(POWER_STAGE).out 2>&1 \
+	  || { tail -20 $(LOGS)/power_$(POWER_STAGE).out; exit 1; }
+	@sed -n '/^Group/,/^Total/p' $(LOGS)/power_$(POWER_STAGE).out
+
+# sign-off's power per instance by unit, kind, clock level and clock gate; RUN names the run in the heading
+power-breakdown: POWER_STAGE = 6_final
+power-breakdown: power-estimate
+	$(PYTHON) scripts/power_breakdown.py $(POWER_SIGNOFF)/power/instances.tsv $(BUILD)/reports/power_6_final.tsv \
+	  $(POWER_SIGNOFF)/activity/activity.tcl --run $(RUN)
