@@ -1,6 +1,6 @@
 --- a/rtl/tsm.sv
 +++ b/rtl/tsm.sv
-@@ -40,6 +40,7 @@
+@@ -41,6 +41,7 @@
    logic [3:0]   send_tag;
    logic         ghost_enable;
    logic         oot_enable;
@@ -8,7 +8,7 @@
    logic [7:0]   offset;
    logic         offset_change;
    logic [11:0]  position_window;
-@@ -104,6 +105,7 @@
+@@ -106,6 +107,7 @@
      .packet          (captured_word[0]),
      .ghost_enable    (ghost_enable),
      .oot_enable      (oot_enable),
@@ -16,14 +16,14 @@
      .offset          (offset),
      .offset_change   (offset_change),
      .position_window (position_window),
-@@ -153,6 +155,7 @@
+@@ -160,6 +162,7 @@
        .resync        (link_resync),
        .word_strobe   (word_strobe),
        .close_strobe  (close_strobe),
 +      .late_enable   (late_enable),
+       .capture_phase (word_phase || (i == 0)),
        .captured_word (captured_word[i]),
        .captured_valid(captured_valid[i]),
-       .write_enable  (write_enable),
 --- a/rtl/tsm_config.sv
 +++ b/rtl/tsm_config.sv
 @@ -7,6 +7,7 @@
@@ -56,15 +56,15 @@
  
 --- a/rtl/tsm_link_write.sv
 +++ b/rtl/tsm_link_write.sv
-@@ -8,6 +8,7 @@
+@@ -9,6 +9,7 @@
    input  logic        resync,
    input  logic        word_strobe,
    input  logic        close_strobe,
 +  input  logic        late_enable,
+   input  logic        capture_phase,
    output logic [31:0] captured_word,
    output logic        captured_valid,
-   output logic        write_enable,
-@@ -20,7 +21,9 @@
+@@ -22,7 +23,9 @@
    logic        across_orbit;
    logic        in_reach;
    logic [3:0]  lateness;
@@ -74,7 +74,7 @@
    logic        accept;
    logic [3:0]  fill_index;
    logic [1:0]  fill_table [16];
-@@ -51,11 +54,16 @@
+@@ -74,11 +77,16 @@
    assign lateness = across_orbit ? tag_distance - 4'd4 : tag_distance;
  
    // accept
@@ -94,7 +94,7 @@
    assign free_slot = resync ? 2'd0 : fill_table[fill_index];
    assign slot_free = !free_slot[1];
  
-@@ -93,7 +101,7 @@
+@@ -116,7 +124,7 @@
        if (close_strobe) begin
          write_address <= {buffer_count - 8'd13, close_slot[0]};
        end else begin

@@ -120,12 +120,12 @@ proc anchor_registers {block bands} {
     }
   }
 
-  # crossing copy at the middle of its link's write address registers
+  # crossing copy and its count clock gate at the middle of its link's write address registers
   foreach link {0 1 2 3 4 5 6 7} {
     set writes [find_instances $block "^u_link\\\\?\\\[$link\\\\?\\\]\\.u_sram\\.write_(address|enable)"]
     set copy [find_instances $block "^u_link\\\\?\\\[$link\\\\?\\\]\\.(u_crossing\\.|buffer_count)"]
-    if {[llength $writes] != 10 || [llength $copy] != 24} {
-      error "link $link: [llength $writes] write registers and [llength $copy] crossing registers, expected 10 and 24"
+    if {[llength $writes] != 10 || [llength $copy] != 25} {
+      error "link $link: [llength $writes] write registers and [llength $copy] crossing cells, expected 10 and 25"
     }
     set sum_x 0.0
     set sum_y 0.0

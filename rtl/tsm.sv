@@ -27,6 +27,7 @@ module tsm #(
   logic [1:0]   phase_next;
   logic [11:0]  bunch_next;
   logic [7:0]   buffer_next;
+  logic         count_step;
   logic         resync;
   logic         packet_strobe;
   logic [7:0]   read_address;
@@ -81,6 +82,7 @@ module tsm #(
     .phase_next   (phase_next),
     .bunch_next   (bunch_next),
     .buffer_next  (buffer_next),
+    .count_step   (count_step),
     .resync       (resync),
     .packet_strobe(packet_strobe),
     .read_address (read_address),
@@ -121,6 +123,7 @@ module tsm #(
     logic        link_resync;
     logic        word_strobe;
     logic        close_strobe;
+    logic        word_phase;
     logic        write_enable;
     logic [8:0]  write_address;
     logic [31:0] write_data;
@@ -131,21 +134,25 @@ module tsm #(
     tsm_link_crossing u_crossing (
       .clk          (core_clk),
       .rst_n        (core_reset_n),
+      .scan_en      (scan_en),
       .link_sync    (link_sync),
       .synced_next  (synced_next),
       .phase_next   (phase_next),
       .bunch_next   (bunch_next),
       .buffer_next  (buffer_next),
+      .count_step   (count_step),
       .buffer_count (buffer_count),
       .bunch        (bunch),
       .resync       (link_resync),
       .word_strobe  (word_strobe),
-      .close_strobe (close_strobe)
+      .close_strobe (close_strobe),
+      .word_phase   (word_phase)
     );
 
     tsm_link_write u_write (
       .clk           (core_clk),
       .rst_n         (core_reset_n),
+      .scan_en       (scan_en),
       .link_word     (link_data[32*i+:32]),
       .link_valid    (link_valid[i]),
       .buffer_count  (buffer_count),
@@ -153,6 +160,7 @@ module tsm #(
       .resync        (link_resync),
       .word_strobe   (word_strobe),
       .close_strobe  (close_strobe),
+      .capture_phase (word_phase || (i == 0)),
       .captured_word (captured_word[i]),
       .captured_valid(captured_valid[i]),
       .write_enable  (write_enable),

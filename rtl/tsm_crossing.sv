@@ -9,6 +9,7 @@ module tsm_crossing (
   output logic [1:0]  phase_next,
   output logic [11:0] bunch_next,
   output logic [7:0]  buffer_next,
+  output logic        count_step,
   output logic        resync,
   output logic        packet_strobe,
   output logic [7:0]  read_address,
@@ -39,6 +40,7 @@ module tsm_crossing (
   logic        marked_empty;
   logic        reload_pending;
   logic        in_reset;
+  logic        count_clk;
 
   // sync capture
   // keep stops synthesis from merging these counters with their copies in the link channels
@@ -81,11 +83,29 @@ module tsm_crossing (
     if (!rst_n) begin
       synced <= 1'b0;
       phase_count <= 2'd0;
-      bunch_count <= 12'd0;
-      buffer_count <= 8'd0;
     end else begin
       synced <= synced_next;
       phase_count <= phase_next;
+    end
+  end
+
+  // the bunch-crossing and buffer counts move once per crossing, so their
+  // clock and that of their copies runs only in the cycle that steps them
+  assign count_step = resync || (phase_count == 2'd2);
+
+  tsm_clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (count_step || in_reset),
+    .test_enable(scan_en),
+    .gated_clk  (count_clk)
+  );
+
+  (* keep *)
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bunch_count <= 12'd0;
+      buffer_count <= 8'd0;
+    end else begin
       bunch_count <= bunch_next;
       buffer_count <= buffer_next;
     end

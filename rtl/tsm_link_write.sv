@@ -1,6 +1,7 @@
 module tsm_link_write (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [31:0] link_word,
   input  logic        link_valid,
   input  logic [7:0]  buffer_count,
@@ -8,6 +9,7 @@ module tsm_link_write (
   input  logic        resync,
   input  logic        word_strobe,
   input  logic        close_strobe,
+  input  logic        capture_phase,
   output logic [31:0] captured_word,
   output logic        captured_valid,
   output logic        write_enable,
@@ -28,15 +30,36 @@ module tsm_link_write (
   logic        slot_free;
   logic [3:0]  close_index;
   logic [1:0]  close_slot;
-  logic [26:0] write_word;
+  logic        write_valid;
+  logic [25:0] write_word;
+  logic        capture_clk;
+  logic        capture_loaded;
+  logic        word_clk;
 
   // capture
+  // the word register loads only what can be accepted, a valid word in a word phase (or any phase for
+  // the link that carries the configuration packet), so its fanout stays still otherwise
+  tsm_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     ((link_valid && capture_phase) || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       captured_valid <= 1'b0;
-      captured_word <= '0;
+      capture_loaded <= 1'b0;
     end else begin
       captured_valid <= link_valid;
+      capture_loaded <= link_valid && capture_phase;
+    end
+  end
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured_word <= '0;
+    end else begin
       captured_word <= link_word;
     end
   end
@@ -98,16 +121,31 @@ module tsm_link_write (
     end
   end
 
+  // a close clears only the valid bit, so the stored fields follow the captured word and load
+  // only in the cycle after a capture
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_word <= '0;
-    end else if (close_strobe) begin
-      write_word <= 27'd0;
+      write_valid <= 1'b0;
     end else begin
-      write_word <= {1'b1, captured_word[31], quality, captured_word[20:0]};
+      write_valid <= !close_strobe;
     end
   end
 
-  assign write_data = {5'd0, write_word};
+  tsm_clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (capture_loaded || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_word <= '0;
+    end else begin
+      write_word <= {captured_word[31], quality, captured_word[20:0]};
+    end
+  end
+
+  assign write_data = {5'd0, write_valid, write_word};
 
 endmodule
