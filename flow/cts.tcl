@@ -22,22 +22,33 @@ foreach iterm [sram_clock_pins $block] {
 
 # leaves of eight sinks at most, since the library's fanout limit of 8 binds the tree too; at a
 # cluster diameter of 100 um a south readout register joined a north leaf (0.67 ns late in run f02)
+# given only a list, the builder took sg13g2_buf_16 for every level and for its balancing loads,
+# 14.6 mW of run f06's 78.8; a leaf of eight flops needs no more than a sg13g2_buf_4, the trunk's
+# buffers are 200 um apart, and the loads are left out
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 repair_clock_inverters
-clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets -balance_levels
+  -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load
 
 # the tree builder hangs a few sinks on branch points a millimetre away; repeaters on every clock
 # wire longer than 600 um keep those pins within 150 ps at the typical corner, while shorter
 # repeater spacing (150 and 400 um tried on placement parasitics) spreads the register arrivals
 set clock_wire_length 600
+set before_repeaters {}
+foreach inst [$block getInsts] {
+  dict set before_repeaters [$inst getName] 1
+}
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_wire_length
 set upsized 0
 foreach net [clock_nets [port_clock_nets $block]] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
+    if {[dict exists $before_repeaters [$inst getName]]} {
+      continue
+    }
     if {[$iterm isOutputSignal] && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
       replace_cell [get_cells [$inst getName]] sg13g2_buf_8
       incr upsized
