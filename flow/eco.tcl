@@ -578,8 +578,10 @@ proc route_changed_nets {signatures suffix} {
   end_incremental_route $::reports/eco_congestion$suffix.rpt
   set route_args [list -output_drc $::reports/eco_route_drc$suffix.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
+  # one iteration a pass, since on a detailed route the repair does not see its own diodes: five put
+  # 25 diodes on 8 pins in a trial on run f08's base, which took the change past 200 added cells
   for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 0
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 0
     global_connect
     detailed_route {*}$route_args
   }
