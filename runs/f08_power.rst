@@ -112,4 +112,11 @@ on a detailed route it does not see the diodes of its own earlier iterations
 (the tool warns with GRT-0121), so the same pins got diodes again. The stage
 now runs one iteration a pass. The trial also showed that ``BUILD`` given on
 make's command line overrides the eco folder of the eco stage, which then
-wrote into the base folder; the eco targets are run without it. A trial with layer jumpers on the global routes ahead of the detailed route (`repair_antennas -jumper_only`) stopped the router with DRT-1231 on a clock net, and was dropped. With one iteration a pass, the stage on the base built without recovery added 5 diodes on 5 pins, 197 cells in all.
+wrote into the base folder; the eco targets are run without it.
+
+A trial with layer jumpers on the global routes ahead of the detailed route
+(``repair_antennas -jumper_only``) stopped the router with DRT-1231 on a
+clock net, and was dropped. With one iteration a pass, the stage on the base
+built without recovery added 5 diodes on 5 pins, 197 cells in all. The margin
+to the limit is small, and the diodes depend on how the base's routing
+leaves room for the eco nets.
