@@ -157,3 +157,23 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - 0 (DRC), 0 (router)
      - 555,771
      - 37,347
+   * - f08
+     - 214213e (working checkout)
+     - GDS, final report and sign-off's power check only: 69.96 mW
+     - 0.156 (flow)
+     - 0
+     - 0.120 slow, 0.052 fast (flow)
+     - 0
+     - not run (DRC), 0 (router)
+     - not read
+     - not read
+   * - f08 without recovery
+     - 214213e less the power recovery (working checkout, six threads)
+     - GDS, final report and sign-off's power check only: 71.04 mW
+     - 0.288 (flow)
+     - 0
+     - 0.104 slow, 0.045 fast (flow)
+     - 0
+     - not run (DRC), 0 (router)
+     - not read
+     - not read
