@@ -165,12 +165,32 @@ proc split_gate {iterm pattern prefix} {
   return [[$::block findInst eco_$name] findITerm [[$iterm getMTerm] getName]]
 }
 
-# data loads through buffers, leaving every buffer in place for the scan inputs it may also drive
+# whether a net reaches a scan input (SCD or SCE), directly or through buffers
+proc reaches_scan {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in {SCD SCE}} {
+      return 1
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [reaches_scan [[$inst findITerm X] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the data loads of a net, with each buffer that reaches no scan input taken as one load, so that the new
+# driver takes the base's buffer tree; only a buffer that also drives scan inputs is looked through and
+# left in place. In run f09's first eco stage every leaf was moved: the sum of bit 0 of link 4's buffer
+# count then drove 18 loads from an sg13g2_xor2_1 (1.1 ns), and the fill lookup missed setup by 0.35 ns.
 proc buffered_loads {net} {
   set leaves {}
   foreach iterm [data_loads $net] {
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [reaches_scan [[$inst findITerm X] getNet]]} {
       lappend leaves {*}[buffered_loads [[$inst findITerm X] getNet]]
     } else {
       lappend leaves $iterm
@@ -578,6 +598,35 @@ proc route_changed_nets {signatures suffix} {
   end_incremental_route $::reports/eco_congestion$suffix.rpt
   set route_args [list -output_drc $::reports/eco_route_drc$suffix.rpt -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
+  # a net that this first route leaves over an antenna ratio is routed once more from its guides before any
+  # diode goes in: in a trial of run f09's eco stage the first route gave two base nets of about 1 mm (a read
+  # word into the sort, an angle of the sort) new routes over the ratio at their gates, 17 of the 18 diodes
+  # went on them, and the route after the diodes was within the ratios without those 17
+  set first_report $::reports/eco_antennas_first$suffix.rpt
+  if {[check_antennas -report_file $first_report]} {
+    set handle [open $first_report]
+    set violators {}
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^Net: (\S+)$} $line -> name]} {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+          error "antenna report names net $name, which the database does not have"
+        }
+        lappend violators $net
+      }
+    }
+    close $handle
+    if {![llength $violators]} {
+      error "check_antennas found violations, but $first_report names no net"
+    }
+    foreach net $violators {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "nets over an antenna ratio routed again before any diode: [llength $violators]"
+    detailed_route {*}$route_args
+  }
   # one iteration a pass, since on a detailed route the repair does not see its own diodes: five put
   # 25 diodes on 8 pins in a trial on run f08's base, which took the change past 200 added cells
   for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
