@@ -16,12 +16,12 @@
      .offset          (offset),
      .offset_change   (offset_change),
      .position_window (position_window),
-@@ -160,6 +162,7 @@
+@@ -162,6 +164,7 @@
        .resync        (link_resync),
        .word_strobe   (word_strobe),
        .close_strobe  (close_strobe),
 +      .late_enable   (late_enable),
-       .capture_phase (word_phase || (i == 0)),
+       .capture_phase (word_phase || EVERY_PHASE),
        .captured_word (captured_word[i]),
        .captured_valid(captured_valid[i]),
 --- a/rtl/tsm_config.sv

@@ -118,6 +118,8 @@ module tsm #(
 
   // link buffers
   for (genvar i = 0; i < 8; i++) begin : u_link
+    // link 0 captures in every phase, since it also carries the configuration packet
+    localparam bit EVERY_PHASE = (i == 0);
     logic [7:0]  buffer_count;
     logic [11:0] bunch;
     logic        link_resync;
@@ -160,7 +162,7 @@ module tsm #(
       .resync        (link_resync),
       .word_strobe   (word_strobe),
       .close_strobe  (close_strobe),
-      .capture_phase (word_phase || (i == 0)),
+      .capture_phase (word_phase || EVERY_PHASE),
       .captured_word (captured_word[i]),
       .captured_valid(captured_valid[i]),
       .write_enable  (write_enable),
