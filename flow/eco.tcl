@@ -165,7 +165,8 @@ proc split_gate {iterm pattern prefix} {
   return [[$::block findInst eco_$name] findITerm [[$iterm getMTerm] getName]]
 }
 
-# whether a net reaches a scan input (SCD or SCE), directly or through buffers
+# whether a net reaches a scan input (SCD or SCE), directly or through buffers and delay cells (the hold
+# repair puts sg13g2_dlygate cells on scan paths, which the scan shift follows as buffers)
 proc reaches_scan {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -175,7 +176,7 @@ proc reaches_scan {net} {
       return 1
     }
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [reaches_scan [[$inst findITerm X] getNet]]} {
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && [reaches_scan [[$inst findITerm X] getNet]]} {
       return 1
     }
   }
@@ -190,7 +191,7 @@ proc buffered_loads {net} {
   set leaves {}
   foreach iterm [data_loads $net] {
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [reaches_scan [[$inst findITerm X] getNet]]} {
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && [reaches_scan [[$inst findITerm X] getNet]]} {
       lappend leaves {*}[buffered_loads [[$inst findITerm X] getNet]]
     } else {
       lappend leaves $iterm
