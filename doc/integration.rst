@@ -44,6 +44,13 @@ signed off there (SIGNOFF PASS of ``tsm`` and ``tsm-eco``). The README gives
 the figures and the outcome of the release runs. Every figure on this page is
 of run f07 unless it names another run.
 
+The views committed in ``handoff/`` after release 1.1 are those of run f09,
+the build of release 1.2, which was not released: its eco revision failed
+sign-off (see the README). The released views are those of release 1.1, at
+its tag. Run f09 changed what the chip sees in the clock figures and the
+arcs of the timing views (the clock tree was rebuilt for power); it added
+no port or control bit.
+
 Outline and layers
 ------------------
 

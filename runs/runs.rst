@@ -177,3 +177,23 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - not run (DRC), 0 (router)
      - not read
      - not read
+   * - f09 (release 1.2, not released)
+     - 04a6dcc, sign-off at 6407a02
+     - GDS and full sign-off: SIGNOFF PASS, power 69.96 mW
+     - 0.156
+     - 0
+     - 0.120 slow, 0.056 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 531,670
+     - 36,870
+   * - f09 eco
+     - 489cd99, sign-off at 6407a02
+     - eco stage on f09's base, GDS and full sign-off: SIGNOFF FAIL (equiv, rtl, frozen)
+     - 0.155
+     - 0
+     - 0.118 slow, 0.056 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 534,470
+     - 37,061

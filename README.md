@@ -30,8 +30,8 @@ RTL freeze). The outline is fixed: die 2,109.12 x 1,693.44 um.
 release bars (`signoff run signoff/tsm.toml --release`) is SIGNOFF PASS for
 the base (`tsm`, 31 checks passed) and for the eco revision (`tsm-eco`, 32
 checks passed), with the committed views found equal to the ones built, and
-no item is pending (there is no `signoff/pending`). The own checks pass on
-both revisions. What sign-off noted without failing, and what was not
+no item was pending at release 1.1 (there was no `signoff/pending`). The own
+checks pass on both revisions. What sign-off noted without failing, and what was not
 checked, is listed below and in the run record.
 
 ## Releases
@@ -48,6 +48,61 @@ detailed placement gave the same databases, but the detailed placer's
 mirroring pass mirrored 13,405 instances in run f07 against 13,407 in run
 f06 from the same database, and every later stage differs from there. The
 figures below are therefore those of run f07.
+
+## Release 1.2, not released (run f09)
+
+Release 1.2 is to lower the power of the workload run by 10%, to at most
+70.9 mW, a goal that sign-off judges in the base's configuration
+(`signoff/tsm_base.toml`). Run f09 (`runs/f09_release.rst`) built both
+revisions from a clean checkout and ran the record's sign-off. The base is
+signed off with the goal met, but the eco revision is not, so release 1.2
+was not made: release 1.1 stays the released design, and the figures in the
+rest of this page are those of release 1.1 unless they name run f09.
+
+| Item | Run f09 | Status |
+|---|---|---|
+| power `power_mw`, typical, `func`, the workload run (goal at most 70.9 mW; 78.83 mW in release 1.0) | 69.96 mW base, 70.05 mW eco | met, sign-off's goals check |
+| sign-off of the base | SIGNOFF PASS `tsm`, 30 checks passed, with `--record` | met |
+| sign-off of the eco revision | SIGNOFF FAIL `tsm-eco`: `equiv`, `rtl` (368 registers of the changed logic differ from the patched RTL) and `frozen` (one base register's input changed) | open, in `signoff/pending` |
+| own checks of the base | scan shift, four-state, clock report (SRAM lead 0.564 ns at slow), cell count (36,870), boundary timing (8.8 ps), abstract | passed |
+| own checks of the eco revision | scan shift failed (a scan path through a new multiplexer); the rest passed | open, in `signoff/pending` |
+| setup, hold at slow and fast (base) | +0.156 ns, +0.120 ns, +0.056 ns | met |
+| port skew at slow (base, `core_clk`, at most 0.5 ns) | 0.477 ns | met |
+| eco cells added and moved (at most 200 and 300) | 191 and 0 | met |
+
+The saving, measured step by step in `runs/f08_power.rst` from the causes
+named in `runs/f06_power.rst`: clock gates on the link channels' captured
+words, stored word fields and crossing counters (an RTL change, see the
+plan, RTL freeze), which put 76% of the registers on gated clocks (56%
+before); a clock tree of `sg13g2_buf_4` leaves and `sg13g2_buf_8` trunk
+buffers without balancing loads (clock network 14.80 to 9.58 mW); and
+power recovery after the clock tree. The table by unit and group is in the
+run record.
+
+Open, and weak, in run f09:
+
+* the eco stage's change of the routed netlist, written for the RTL of
+  release 1.1, no longer matches the patched RTL after the clock gates; the
+  cause is not yet found (the run record names what was tried);
+* the eco stage's new rule for buffer trees moved a buffer whose subtree
+  reached a scan input through a delay cell, which put a scan path through
+  a new multiplexer and changed an input of a base register (`frozen`);
+  the search now follows delay cells (commit 889dd5b), and a trial on run
+  f09's base passed the scan shift and `frozen`, but no clean build of it
+  has run yet;
+* the power goal is met by 0.94 mW (1.3%);
+* power recovery put 656 delay cells (`sg13g2_dlygate4sd3_1`, `sd2_1`) in
+  place of repeaters and port buffers where paths had slack; a later change
+  that needs that slack pays for it in power;
+* the flow's power estimate takes the register activity of the last
+  sign-off's netlist, so it cannot judge an RTL change; the clock gates were
+  judged on sign-off's power check alone;
+* the new tree spreads the register clock arrivals over 0.84 ns at slow
+  (0.56 ns in release 1.1), and the port-register skew of `core_clk` is
+  0.477 ns against the limit of 0.5 ns;
+* `link_sync` now reaches the enables of the capture clock gates, and its
+  setup slack at slow fell from 2.647 to 1.085 ns; the readout inputs' hold
+  slack at fast is 0.059 ns.
 
 ## Targets and results
 
