@@ -350,6 +350,15 @@ which captures in every phase), and words held across cycles meet the fill
 lookup in cycles that the old RTL never gave them. Neither was confirmed
 against the check's counterexample, and neither explains all eight links.
 
+One more trial on the same base took the mask away (``late`` straight from
+``late_enable`` and the flag, as the patch writes it; 186 cells added). The
+equivalence check then found 336 registers differing: the stored quality
+bits now agreed, and the fill tables, write addresses and write enables of
+all eight links still differed, as they must where the close branch reads
+the modified count. So the mask explains the quality bits, and the count
+path differs from the RTL apart from it; that is where the next search
+starts.
+
 The scan shift miss came from this run's change: the rule that moves a
 whole buffer tree looked for scan inputs through ``sg13g2_buf`` cells only,
 and a tree of link 1's buffer count reached a scan input through an
