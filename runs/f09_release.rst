@@ -356,8 +356,18 @@ equivalence check then found 336 registers differing: the stored quality
 bits now agreed, and the fill tables, write addresses and write enables of
 all eight links still differed, as they must where the close branch reads
 the modified count. So the mask explains the quality bits, and the count
-path differs from the RTL apart from it; that is where the next search
-starts.
+path differs from the RTL apart from it.
+
+A last trial kept the mask but took the close cycle from each link's own
+crossing copy instead of the central counters (24 cells more, a probe only:
+219 cells added, with the fanout guard turned off). The check then found 278
+registers differing, and the fill tables of links 5 and 7 agreed: those are
+the links from whose copies each channel's count plus one is built. The
+fill tables of the six links that take their channel's count plus one from
+another link's copy still differed. So the stage's premise that every
+link's copy of the buffer count holds the same value is where the next
+search starts; the clock gate of each copy (203b4c4) is the change that
+touched it.
 
 The scan shift miss came from this run's change: the rule that moves a
 whole buffer tree looked for scan inputs through ``sg13g2_buf`` cells only,
