@@ -286,7 +286,6 @@ puts "late_enable reset from net [$reset_net getName], [input_loads $reset_net] 
 incr cell_count
 set x [expr {$gx / 1000.0}]
 set y [expr {$gy / 1000.0}]
-set late_enable_n [output_net sg13g2_inv_1 late_enable_inv $x $y [list A $late_enable_net] Y]
 
 # late_enable outside the close cycle (phase 0 while synchronized), from the central crossing counters,
 # of which every link holds a copy. A trial on run f04's base took each link's own close-cycle net instead:
@@ -299,6 +298,8 @@ set central_synced [pin_net [find_inst {u_crossing.synced$_DFF_PN0_}] Q]
 set phase_zero [output_net sg13g2_nor3_1 phase_zero $x $y [list A $central_sync B $central_phase0 C $central_phase1] Y]
 set not_close [output_net sg13g2_nand2_1 not_close $x $y [list A $phase_zero B $central_synced] Y]
 set late_enable_open_net [output_net sg13g2_and2_2 late_enable_open $x $y [list A $late_enable_net B $not_close] X]
+# its inverse refuses a flagged word for the accept, as the RTL's (late || !flag) does
+set late_enable_n [output_net sg13g2_inv_1 late_enable_inv $x $y [list A $late_enable_open_net] Y]
 
 # the shared nets reach the links of each channel through a buffer placed among them
 proc channel_point {links} {
@@ -321,21 +322,14 @@ foreach {channel links} $channel_links {
   }
 }
 
-# the buffer count plus one, once for each channel, from the crossing copy of the link nearest the channel's
-# centre: every link's copy holds the same count as the central one, so a link only chooses between its own
-# count and this sum (a link of its own 8-bit increment took 15 cells, and 210 in all, in run f04)
+# the buffer count plus one, once for each channel, from the crossing copy of link 5 and of link 7 (the copies
+# nearest the channels' centres in run f09), as the RTL names them: every link's copy holds the same count as
+# the central one, so a link only chooses between its own count and this sum (a link of its own 8-bit increment
+# took 15 cells, and 210 in all, in run f04)
+set channel_source {a 5 b 7}
 foreach {channel links} $channel_links {
   lassign [channel_point $links] px py
-  set source ""
-  set nearest 1e9
-  foreach link $links {
-    lassign [[find_inst "u_link\\\[$link\\\].buffer_count\\\[0\\\]\$_DFF_PN0_"] getLocation] lx ly
-    set distance [expr {abs($lx / 1000.0 - $px) + abs($ly / 1000.0 - $py)}]
-    if {$distance < $nearest} {
-      set nearest $distance
-      set source $link
-    }
-  }
+  set source [dict get $channel_source $channel]
   set bits {}
   for {set bit 0} {$bit < 8} {incr bit} {
     lappend bits [pin_net [find_inst "u_link\\\[$source\\\].buffer_count\\\[$bit\\\]\$_DFF_PN0_"] Q]
@@ -349,6 +343,7 @@ foreach {channel links} $channel_links {
   set carry6 [output_net sg13g2_and3_1 ${name}6 $px $py [list A $carry4 B $b4 C $b5] X]
   set carry7 [output_net sg13g2_and4_1 ${name}7 $px $py [list A $carry4 B $b4 C $b5 D $b6] X]
   set carries [list {} $b0 $carry2 $carry3 $carry4 $carry5 $carry6 $carry7]
+  set count_plus_one($channel,0) [output_net sg13g2_inv_1 ${channel}_count_plus_one0 $px $py [list A $b0] Y]
   for {set bit 1} {$bit < 8} {incr bit} {
     set count_plus_one($channel,$bit) [output_net sg13g2_xor2_1 ${channel}_count_plus_one$bit $px $py \
       [list A [lindex $bits $bit] B [lindex $carries $bit]] X]
@@ -369,18 +364,14 @@ foreach link {0 1 2 3 4 5 6 7} {
   set y [expr {$cy / 1000.0}]
   set late [output_net sg13g2_and2_1 l${link}_late $x $y [list A $open($link_channel($link)) B $flag] X]
 
-  # buffer count plus late: bit 0 by an xor, the others chosen between the link's own count and the
-  # channel's count plus one, by a second copy of the late flag, since one gate would drive 11 loads
+  # the filed count: each bit chosen between the link's own count and the channel's count plus one, by a
+  # second copy of the late flag, since one gate would drive 11 loads
   set late_count [output_net sg13g2_and2_1 l${link}_late_count $x $y [list A $open($link_channel($link)) B $flag] X]
   for {set bit 0} {$bit < 8} {incr bit} {
     set count [pin_net [find_inst "$scope.buffer_count\\\[$bit\\\]\$_DFF_PN0_"] Q]
     set loads [buffered_loads $count]
-    if {$bit == 0} {
-      set sum [output_net sg13g2_xor2_1 l${link}_count$bit $x $y [list A $count B $late_count] X]
-    } else {
-      set sum [output_net sg13g2_mux2_1 l${link}_count$bit $x $y \
-        [list A0 $count A1 $count_plus_one($link_channel($link),$bit) S $late_count] X]
-    }
+    set sum [output_net sg13g2_mux2_1 l${link}_count$bit $x $y \
+      [list A0 $count A1 $count_plus_one($link_channel($link),$bit) S $late_count] X]
     incr rewired [move_loads $loads $sum]
   }
 
