@@ -38,18 +38,16 @@ cells added and 300 moved.
      - ``make handoff-eco``, then ``make views``
      - control bit 2, reset 0
 
-Both revisions were built in run f07 (release 1.1), the ``eco`` revision by
+Both revisions were built in run f10 (release 1.2), the ``eco`` revision by
 its scripted stage on the base revision's routed database, and both were
 signed off there (SIGNOFF PASS of ``tsm`` and ``tsm-eco``). The README gives
 the figures and the outcome of the release runs. Every figure on this page is
-of run f07 unless it names another run.
+of run f10 unless it names another run.
 
-The views committed in ``handoff/`` after release 1.1 are those of run f09,
-the build of release 1.2, which was not released: its eco revision failed
-sign-off (see the README). The released views are those of release 1.1, at
-its tag. Run f09 changed what the chip sees in the clock figures and the
-arcs of the timing views (the clock tree was rebuilt for power); it added
-no port or control bit.
+Release 1.2 changed what the chip sees in the clock figures below and in the
+arcs of the timing views (the clock tree was rebuilt for power, and clock
+gates were added in the link channels); it added no port and no control bit,
+and the outline, pins and layers are those of release 1.1.
 
 Outline and layers
 ------------------
@@ -103,8 +101,8 @@ run east to west.
 The block's static drop is judged with the feed at the crossings of its
 TopMetal1 straps with TopMetal2 straps of the same net every 100 um, ``VDD``
 at y = 50 um + 100 *k* and ``VSS`` at y = 100 *k* (die coordinates). With
-that feed the sign-off command measured 0.083% on ``VDD`` (0.99 mV) and
-0.106% on ``VSS`` (1.28 mV) in run f07, against the limit of 3% for each rail.
+that feed the sign-off command measured 0.054% on ``VDD`` (0.65 mV) and
+0.063% on ``VSS`` (0.75 mV) in run f10, against the limit of 3% for each rail.
 A chip grid that feeds the block more sparsely must allow for a larger drop
 inside the block, and the chip's own drop adds to the block's.
 
@@ -141,7 +139,7 @@ the SDC, and the SRAM clock pins are not counted. The port budgets of the
 block's own constraints count from the mean of these arrivals, with the
 clock pin driven by an ``sg13g2_buf_4``.
 
-The project's clock report (``make clock-report``, run f07, each corner's
+The project's clock report (``make clock-report``, run f10, each corner's
 parasitics) gives these arrivals from the clock source ahead of the
 ``sg13g2_buf_4``, in ns:
 
@@ -157,40 +155,40 @@ parasitics) gives these arrivals from the clock source ahead of the
      - ``eco`` revision
    * - ``core_clk``
      - slow
-     - 2.279
-     - 2.063
-     - 2.619
-     - 2.278 mean
+     - 2.453
+     - 2.089
+     - 2.932
+     - 2.454 mean
    * - ``core_clk``
      - typical
-     - 1.451
-     - 1.306
-     - 1.657
-     - 1.451 mean
+     - 1.533
+     - 1.304
+     - 1.849
+     - 1.534 mean
    * - ``core_clk``
      - fast
-     - 0.993
-     - 0.896
-     - 1.129
-     - 0.993 mean
+     - 1.014
+     - 0.880
+     - 1.254
+     - 1.015 mean
    * - ``ro_clk``
      - slow
-     - 1.299
-     - 1.134
-     - 1.364
-     - 1.302 mean
+     - 1.113
+     - 1.061
+     - 1.149
+     - 1.119 mean
    * - ``ro_clk``
      - typical
-     - 0.830
-     - 0.720
-     - 0.879
-     - 0.831 mean
+     - 0.696
+     - 0.662
+     - 0.719
+     - 0.702 mean
    * - ``ro_clk``
      - fast
-     - 0.570
-     - 0.492
-     - 0.610
-     - 0.571 mean
+     - 0.461
+     - 0.438
+     - 0.476
+     - 0.466 mean
 
 Clock budget for the chip
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -202,8 +200,8 @@ that exchange data with the block, by the block's insertion from the pin to
 the register whose arrival is nearest the mean. That insertion, late and
 early, is in the table below. The boundary timing check measures it on the
 layout with an ideal edge at the pin and the slew of an ``sg13g2_buf_4``
-(``make boundary-timing``, run f07, base revision; the ``eco`` revision reads
-within 2 ps). With the clock skewed so, an input launched by the chip
+(``make boundary-timing``, run f10, base revision; the ``eco`` revision reads
+within 1 ps for ``core_clk`` and up to 7 ps later for ``ro_clk``). With the clock skewed so, an input launched by the chip
 arrives at the pin at most 3.3 ns (links) or 5.5 ns (readout) after the
 chip's edge at its register, and an output is given to the chip at least
 4.2 ns (track finder) or 5.0 ns (readout) before the next edge there, as
@@ -221,47 +219,47 @@ the specification states.
      - Of it wire (pF)
    * - ``core_clk``
      - slow
-     - 2.264
-     - 2.048
-     - 0.109
-     - 0.091
+     - 2.443
+     - 2.210
+     - 0.113
+     - 0.095
    * - ``core_clk``
      - typical
-     - 1.452
-     - 1.313
-     - 0.100
-     - 0.082
+     - 1.535
+     - 1.388
+     - 0.104
+     - 0.085
    * - ``core_clk``
      - fast
-     - 1.004
-     - 0.909
-     - 0.092
-     - 0.072
+     - 1.024
+     - 0.926
+     - 0.095
+     - 0.075
    * - ``ro_clk``
      - slow
-     - 1.253
-     - 1.134
-     - 0.098
-     - 0.082
+     - 1.058
+     - 0.957
+     - 0.095
+     - 0.079
    * - ``ro_clk``
      - typical
-     - 0.810
-     - 0.733
-     - 0.090
-     - 0.073
+     - 0.670
+     - 0.607
+     - 0.088
+     - 0.070
    * - ``ro_clk``
      - fast
-     - 0.568
-     - 0.514
-     - 0.083
-     - 0.064
+     - 0.452
+     - 0.409
+     - 0.080
+     - 0.062
 
 The pin load is the capacitance of the net behind the pin, as the clock
 report reads it from each corner's parasitics, and it is the pin capacitance
-of the Liberty views. Most of it is wire. The ``core_clk`` pin drives the
-tree's first buffer 167 um from the pin and the first delay cell of the early
-SRAM clock 787 um from it (Manhattan distance), and the ``ro_clk`` pin drives
-its first buffer 478 um from the pin, at the height of the north channel. A
+of the Liberty views. Most of it is wire. The ``core_clk`` pin drives two
+loads, the tree's first buffer and the first delay cell of the early SRAM
+clock, the farther 784 um from the pin (Manhattan distance), and the
+``ro_clk`` pin drives its first buffer 483 um from the pin. A
 chip's timer sees that net only as a lumped load, so the delay of the chip's
 driver into it is misjudged, and the longer wire makes the block's insertion
 depend on the driver's strength. This is a known weakness of the layout. The
@@ -413,8 +411,9 @@ in them:
 What was checked
 ^^^^^^^^^^^^^^^^
 
-In run f07, ``make handoff``, ``handoff-eco`` and ``views`` wrote every file
-above for both revisions from the signed-off databases, and the release runs'
+In run f10, ``make handoff`` and ``handoff-eco`` wrote every file above for
+both revisions from the signed-off databases, the small views were copied to
+``handoff/`` as ``make views`` copies them, and the release runs'
 ``rebuilt`` check found the committed views equal to the ones built again.
 Two own checks hold the committed views to the layout, on both revisions.
 
@@ -432,8 +431,8 @@ Two own checks hold the committed views to the layout, on both revisions.
   port's setup and hold slack, for a rising and a falling edge, must agree
   within 20 ps. What remains is the delay of each data pin's driver, which
   the wrapper times into the view's lumped pin load and the layout into the
-  pin's wire, up to 12 ps in run f07. The per-interface summary is
-  ``runs/f07_boundary_timing.txt``. With one setup arc of the slow view made
+  pin's wire, up to 8.8 ps in run f10. The per-interface summary is
+  ``runs/f10_boundary_timing.txt``. With one setup arc of the slow view made
   100 ps longer, the check failed on that port (``make
   boundary-timing-bad``).
 * ``make abstract`` finds each pin shape of the committed LEF in the GDS, on

@@ -197,3 +197,33 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - 0 (DRC), 0 (router)
      - 534,470
      - 37,061
+   * - f09 eco trial
+     - fd719f1 (working checkout, eight threads)
+     - eco stage on f09's base, its views and sign-off without lock, DRC, LVS, rebuilt, levels and record: 27 passed (equiv, rtl, frozen among them)
+     - 0.155
+     - 0
+     - 0.129 slow, 0.056 fast
+     - 0
+     - not run (DRC), 0 (router)
+     - 534,510
+     - not counted
+   * - f10 (release 1.2)
+     - ff73f7e, sign-off at f8faa61
+     - GDS and full sign-off: SIGNOFF PASS, power 69.96 mW; the same layout as f09
+     - 0.156
+     - 0
+     - 0.120 slow, 0.056 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 531,670
+     - 36,870
+   * - f10 eco
+     - fd719f1, sign-off at 3f3d93f
+     - eco stage on f10's base, GDS and full sign-off: SIGNOFF PASS, power 70.06 mW, 193 cells added and none moved
+     - 0.155
+     - 0
+     - 0.129 slow, 0.056 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 534,510
+     - 37,065
