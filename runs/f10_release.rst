@@ -271,4 +271,21 @@ boundary timing (8.3 ps) and abstract.
 Release runs
 ------------
 
-@RELEASE@
+Once the record (commit 5f23514) was committed and pulled into the clean
+checkout, the two sign-off runs of ``make release`` ran side by side there at
+5f23514, from 13:26: ``signoff run signoff/tsm.toml --release`` and
+``signoff run signoff/tsm.toml -D variant=eco --release``. Every input of
+both was made by the record's make calls above and was up to date.
+
+**SIGNOFF PASS tsm**, 31 checks passed (frozen, levels and faults not
+applicable), with ``rebuilt`` (the committed views equal to the ones built),
+``lock`` and ``record`` (17 figures within 2% of ``signoff.csv``) among
+them, and the goal ``power_mw`` 69.961 <= 70.9.
+
+**SIGNOFF PASS tsm-eco**, 32 checks passed (levels and faults not
+applicable), with ``frozen``, ``equiv``, ``rtl``, ``rebuilt``, ``lock`` and
+``record`` among them.
+
+Release 1.2 is therefore made at commit 5f23514: both revisions are signed
+off, the base's power is 69.96 mW against the goal of at most 70.9 mW
+(78.83 mW in release 1.0), and no item is pending.

@@ -208,7 +208,7 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - 534,510
      - not counted
    * - f10 (release 1.2)
-     - ff73f7e, sign-off at f8faa61
+     - ff73f7e, sign-off at f8faa61, release runs at 5f23514
      - GDS and full sign-off: SIGNOFF PASS, power 69.96 mW; the same layout as f09
      - 0.156
      - 0
@@ -218,7 +218,7 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - 531,670
      - 36,870
    * - f10 eco
-     - fd719f1, sign-off at 3f3d93f
+     - fd719f1, sign-off at 3f3d93f, release runs at 5f23514
      - eco stage on f10's base, GDS and full sign-off: SIGNOFF PASS, power 70.06 mW, 193 cells added and none moved
      - 0.155
      - 0

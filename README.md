@@ -16,7 +16,7 @@ Release 1.2 is run f10 (`runs/f10_release.rst`). Every stage of the base was
 built by make from a clean checkout of commit ff73f7e, the eco stage and the
 views of both revisions at fd719f1, whose base stage inputs are the same.
 The record's sign-off ran at f8faa61 (base) and 3f3d93f (eco revision),
-which add only the committed views, and the release runs at @RELEASE_COMMIT@. Release 1.2 lowers the power
+which add only the committed views, and the release runs at 5f23514. Release 1.2 lowers the power
 of the workload run from 78.83 mW (release 1.0) to 69.96 mW, 11.3% less,
 against a goal of at most 70.9 mW that sign-off judges
 (`signoff/tsm_base.toml`). For that it changes the RTL (clock gates on the
@@ -29,8 +29,8 @@ run f09's, DEF and netlist byte for byte, and the same picture.
 
 **Both revisions are signed off.** The sign-off command's verdict under the
 release bars (`signoff run signoff/tsm.toml --release`) is SIGNOFF PASS for
-the base (`tsm`, @BASE_CHECKS@ checks passed, the power goal among them) and
-for the eco revision (`tsm-eco`, @ECO_CHECKS@ checks passed), with the
+the base (`tsm`, 31 checks passed, the power goal among them) and
+for the eco revision (`tsm-eco`, 32 checks passed), with the
 committed views found equal to the ones built, and no item pending (there
 is no `signoff/pending`). The own checks pass on both revisions. What
 sign-off noted without failing, and what was not checked, is listed below
@@ -42,7 +42,7 @@ and in the run record.
 |---|---|---|---|
 | 1.0 | 91edf1a (tag `v1.0`); run f06, sign-off at 932386d | first release of both revisions | SIGNOFF PASS `tsm` (31 checks) and `tsm-eco` (32 checks) under `--release` |
 | 1.1 | e1b51fc, where both release runs passed (tag `v1.1` on the commit of their records); run f07 | hand-off views committed and held to the layout (`rebuilt`, boundary timing, abstract); timing views with the block's on-chip variation; clock budget for the chip; congestion report under the build folder; the eco stage buffers base nets that its routing pushes past a limit | SIGNOFF PASS `tsm` (31 checks) and `tsm-eco` (32 checks) under `--release` |
-| 1.2 | @RELEASE_COMMIT@, where both release runs passed (tag `v1.2` on the commit of their records); run f10 | power 78.83 to 69.96 mW on the workload run: clock gates in the link channels (RTL), a clock tree of sized buffers without balancing loads, power recovery after the tree; power goal in the sign-off configuration; the eco patch names the netlist change's count source and close cycle | SIGNOFF PASS `tsm` (@BASE_CHECKS@ checks, goal `power_mw` <= 70.9 passed) and `tsm-eco` (@ECO_CHECKS@ checks) under `--release` |
+| 1.2 | 5f23514, where both release runs passed (tag `v1.2` on the commit of their records); run f10 | power 78.83 to 69.96 mW on the workload run: clock gates in the link channels (RTL), a clock tree of sized buffers without balancing loads, power recovery after the tree; power goal in the sign-off configuration; the eco patch names the netlist change's count source and close cycle | SIGNOFF PASS `tsm` (31 checks, goal `power_mw` <= 70.9 passed) and `tsm-eco` (32 checks) under `--release` |
 
 Each release rebuilds from its commit with `make record` (whose figures the
 release's `runs/signoff.csv` holds) and `make release`. The layouts of
