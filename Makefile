@@ -12,13 +12,15 @@ SYNTH_INPUTS = $(RTL_FILES) flow/config.tcl flow/synth.tcl flow/abc_delay.script
 FLOORPLAN_INPUTS = $(COMMON) flow/floorplan.tcl constraints/tsm_func.sdc
 PDN_INPUTS = $(COMMON) flow/pdn.tcl
 GLOBAL_PLACE_INPUTS = $(COMMON) flow/global_place.tcl flow/anchors.tcl flow/scan_chains.tcl constraints/tsm_func.sdc
-PLACE_INPUTS = $(COMMON) flow/place.tcl constraints/tsm_func.sdc
+REPAIR_INPUTS = $(COMMON) flow/place.tcl constraints/tsm_func.sdc
+SPARES_INPUTS = $(COMMON) flow/spares.tcl constraints/tsm_func.sdc
+PLACE_INPUTS = $(COMMON) flow/detail_place.tcl
 REPORT_INPUTS = $(COMMON) flow/report.tcl constraints/tsm_func.sdc scripts/render_layout.py
 
 LOGS = $(BUILD)/logs
 HASHES = $(BUILD)/hashes
 
-.PHONY: all synth floorplan pdn global_place place report ci ci-flow check-floorplan check-constraints check-constraints-bad early power-sources FORCE
+.PHONY: all synth floorplan pdn global_place repair spare_cells place report ci ci-flow check-floorplan check-constraints check-constraints-bad early power-sources FORCE
 .DELETE_ON_ERROR:
 
 all: report
@@ -27,6 +29,8 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
 global_place: $(BUILD)/3_1_global_place.odb
+repair: $(BUILD)/3_2_repair.odb
+spare_cells: $(BUILD)/3_3_spares.odb
 place: $(BUILD)/3_place.odb
 report: $(BUILD)/reports/place_summary.txt $(BUILD)/layout.png
 
@@ -54,6 +58,10 @@ $(HASHES)/pdn: FORCE
 	$(call content_hash,$(PDN_INPUTS))
 $(HASHES)/global_place: FORCE
 	$(call content_hash,$(GLOBAL_PLACE_INPUTS))
+$(HASHES)/repair: FORCE
+	$(call content_hash,$(REPAIR_INPUTS))
+$(HASHES)/spares: FORCE
+	$(call content_hash,$(SPARES_INPUTS))
 $(HASHES)/place: FORCE
 	$(call content_hash,$(PLACE_INPUTS))
 $(HASHES)/report: FORCE
@@ -78,8 +86,15 @@ $(BUILD)/3_1_global_place.odb: $(BUILD)/2_2_pdn.odb $(HASHES)/global_place
 	$(call openroad_stage,3_1_global_place,flow/global_place.tcl)
 	@cat $(BUILD)/reports/scan_chains.txt
 
-$(BUILD)/3_place.odb: $(BUILD)/3_1_global_place.odb $(HASHES)/place
-	$(call openroad_stage,3_place,flow/place.tcl)
+$(BUILD)/3_2_repair.odb: $(BUILD)/3_1_global_place.odb $(HASHES)/repair
+	$(call openroad_stage,3_2_repair,flow/place.tcl)
+
+$(BUILD)/3_3_spares.odb: $(BUILD)/3_2_repair.odb $(HASHES)/spares
+	$(call openroad_stage,3_3_spares,flow/spares.tcl)
+	@cat $(BUILD)/reports/spares.txt | head -1
+
+$(BUILD)/3_place.odb: $(BUILD)/3_3_spares.odb $(HASHES)/place
+	$(call openroad_stage,3_place,flow/detail_place.tcl)
 
 $(BUILD)/reports/place_summary.txt $(BUILD)/3_place.def &: $(BUILD)/3_place.odb $(HASHES)/report
 	$(call openroad_stage,3_report,flow/report.tcl)
@@ -117,12 +132,13 @@ ci:
 	signoff run signoff/tsm.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
 	@$(MAKE) --no-print-directory ci-flow
 
-# the landing check: synthesis through global placement, then the constraint, floorplan and early sign-off checks
-ci-flow: $(BUILD)/3_1_global_place.odb
-	@$(MAKE) --no-print-directory check-constraints check-constraints-bad check-floorplan early CHECK_DB=$(BUILD)/3_1_global_place.odb
+# the landing check: synthesis through detailed placement with the spare cells, then the constraint, floorplan
+# and early sign-off checks
+ci-flow: $(BUILD)/3_place.odb
+	@$(MAKE) --no-print-directory check-constraints check-constraints-bad check-floorplan early CHECK_DB=$(BUILD)/3_place.odb
 
-early: $(BUILD)/3_1_global_place.odb
-	signoff run signoff/tsm.toml --early $(BUILD)/3_1_global_place.odb --out $(BUILD)/signoff_early
+early: $(BUILD)/3_place.odb
+	signoff run signoff/tsm.toml --early $(BUILD)/3_place.odb --out $(BUILD)/signoff_early
 
 SIGNOFF_CHECKS = own-checks
 

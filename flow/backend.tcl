@@ -261,3 +261,105 @@ proc report_clock_pin_slew {stage file} {
   puts $handle [format "%s clock_pins %d worst_slew_ns %.3f at %s, over 0.150 ns %d" $stage $count $worst $worst_pin $over]
   close $handle
 }
+
+# registers that capture from or launch to a data port, traced through the logic between them and the
+# port, by clock; sign-off holds their arrivals to 0.5 ns of the clock's register mean
+proc sequential_clock_pin {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return ""
+  }
+  set iterm [$inst findITerm CLK]
+  return [expr {$iterm eq "NULL" ? "" : $iterm}]
+}
+
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create core_clk {} ro_clk {}]
+  set seen [dict create]
+  set pending {}
+  foreach bterm [$block getBTerms] {
+    if {[string match {link_*} [$bterm getName]] || [string match {ro_in_*} [$bterm getName]]} {
+      lappend pending [list forward [$bterm getNet]]
+    } elseif {[string match {trk_*} [$bterm getName]] || [string match {ro_out_*} [$bterm getName]]} {
+      lappend pending [list backward [$bterm getNet]]
+    }
+  }
+  set visited [dict create]
+  set registers {}
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item direction net
+    if {$net eq "NULL" || [dict exists $visited $direction,[$net getName]]} {
+      continue
+    }
+    dict set visited $direction,[$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {($direction eq "forward") != [$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[sequential_clock_pin $inst] ne ""} {
+        if {[is_register $inst] && ![dict exists $seen [$inst getName]]} {
+          dict set seen [$inst getName] 1
+          lappend registers $inst
+        }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set wanted [expr {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]}]
+        if {$wanted && [$other getNet] ne "NULL"} {
+          lappend pending [list $direction [$other getNet]]
+        }
+      }
+    }
+  }
+  foreach inst $registers {
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1} {
+      dict lappend found [get_property $clocks full_name] [get_full_name $pin]
+    }
+  }
+  return $found
+}
+
+proc report_port_skew {stage file bound} {
+  set handle [open $file a]
+  set worst 0.0
+  set registers [port_registers]
+  foreach corner {slow fast} {
+    foreach clock {core_clk ro_clk} {
+      set mean [lindex [register_arrival_figures $clock $corner] 0]
+      set skew 0.0
+      set where ""
+      foreach pin [dict get $registers $clock] {
+        set offset [expr {abs([pin_arrival $pin $clock $corner] - $mean)}]
+        if {$offset > $skew} {
+          set skew $offset
+          set where $pin
+        }
+      }
+      set worst [expr {max($worst, $skew)}]
+      puts $handle [format "%s %s %s port_registers %d port_skew_ns %.3f at %s" $stage $corner $clock \
+        [llength [dict get $registers $clock]] $skew $where]
+    }
+  }
+  close $handle
+  if {$bound ne "" && $worst > $bound} {
+    error [format "port skew %.3f ns above %.3f ns" $worst $bound]
+  }
+  return $worst
+}
+
+# the net behind the buffer at a clock pin, or the port's own net where there is none
+proc clock_root_net {block port} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [clock_sinks $net]
+  if {[llength $loads] == 1 && [string match ${port}_pin_buffer* [[[lindex $loads 0] getInst] getName]]} {
+    return [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  return $net
+}

@@ -32,6 +32,52 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -tree_buf 
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load
 
+# a buffer beside each clock pin drives the tree, so that the chip's driver sees one input and a short wire;
+# it sits in the row nearest the pin with its input pin toward it, and the legalizer moves others around it
+set clock_pin_buffers {core_clk sg13g2_buf_16 ro_clk sg13g2_buf_8}
+lassign [core_box] core_left core_bottom core_right core_top
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach {port cell} $clock_pin_buffers {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [microns [$box xCenter]]
+  set pin_y [microns [$box yCenter]]
+  insert_buffer -net [get_nets $port] -buffer_cell $cell -location [list $pin_x $pin_y] \
+    -buffer_name ${port}_pin_buffer -net_name ${port}_pin
+  set buffer [[lindex [clock_sinks [[$block findBTerm $port] getNet]] 0] getInst]
+  set master [$buffer getMaster]
+  set input [$master findMTerm A]
+  set input_x [microns [expr {([[$input getBBox] xMin] + [[$input getBBox] xMax]) / 2}]]
+  set width [microns [$master getWidth]]
+  set row_height [microns [$master getHeight]]
+  set nearest ""
+  set nearest_distance 1e9
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y [microns [$row_box yMin]]
+    set row_x [expr {min(max($pin_x, [microns [$row_box xMin]]), [microns [$row_box xMax]])}]
+    set distance [expr {abs($row_y + $row_height / 2.0 - $pin_y) + abs($row_x - $pin_x)}]
+    if {$distance < $nearest_distance} {
+      set nearest $row
+      set nearest_distance $distance
+      set y $row_y
+      set row_left [microns [$row_box xMin]]
+      set row_right [microns [$row_box xMax]]
+    }
+  }
+  set row_orient [$nearest getOrient]
+  set x [expr {$pin_x - $input_x}]
+  set orient $row_orient
+  if {$pin_x - $row_left < 2 * $width} {
+    set x $row_left
+    set orient [expr {$row_orient eq "R0" ? "MY" : "R180"}]
+  }
+  set x [expr {min(max($x, $row_left), $row_right - $width)}]
+  set x [expr {$row_left + ceil(($x - $row_left) / $track_pitch_x - 1e-6) * $track_pitch_x}]
+  $buffer setOrient $orient
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus FIRM
+}
+
 # the tree builder hangs a few sinks on branch points a millimetre away; repeaters on every clock
 # wire longer than 600 um keep those pins within 150 ps at the typical corner, while shorter
 # repeater spacing (150 and 400 um tried on placement parasitics) spreads the register arrivals
@@ -92,6 +138,73 @@ foreach net [clock_nets [port_clock_nets $block]] {
 
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_placement.rpt
+
+# each spare flop gives up its place on the leaf that the tree built around it, which leaves a free
+# sink near every cluster, and its clock pin is tied low
+set handle [open $reports/spare_sinks.tsv w]
+puts $handle "flop\tcluster\tleaf_net\tleaf_driver\tsinks_left\tdistance_um"
+set released {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_c\d+)_flop} [$inst getName] -> cluster]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} {
+    error "spare flop [$inst getName] is not on the clock tree"
+  }
+  lassign [iterm_center $clock_pin] x y
+  set driver ""
+  set distance 1e9
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getName]
+    }
+    if {[$iterm getInst] ne $inst} {
+      lassign [iterm_center $iterm] pin_x pin_y
+      set distance [expr {min($distance, abs($pin_x - $x) + abs($pin_y - $y))}]
+    }
+  }
+  $clock_pin disconnect
+  set tie ""
+  foreach net [$block getNets] {
+    if {[string match ${cluster}_tie* [$net getName]]
+        && ($tie eq "" || [llength [$net getITerms]] < [llength [$tie getITerms]])} {
+      set tie $net
+    }
+  }
+  if {$tie eq "" || [llength [$tie getITerms]] > 8} {
+    error "no tie of $cluster with room for the clock pin of [$inst getName]"
+  }
+  $clock_pin connect $tie
+  $inst setDoNotTouch 1
+  lappend released [list [$inst getName] $cluster $leaf $driver $distance]
+}
+set empty_leaves 0
+foreach item $released {
+  lassign $item name cluster leaf driver distance
+  set left [llength [clock_sinks $leaf]]
+  if {$left == 0} {
+    incr empty_leaves
+  }
+  puts $handle [format "%s\t%s\t%s\t%s\t%d\t%.1f" $name $cluster [$leaf getName] $driver $left $distance]
+}
+close $handle
+puts "spare flops released from the tree: [llength $released], leaves left empty: $empty_leaves"
+
+# a leaf that held spare flops alone stays as the cluster's reserved tap, and nothing may remove it;
+# supplies first, since global_connect passes by dont_touch instances
+global_connect
+foreach item $released {
+  set leaf [lindex $item 2]
+  if {[llength [clock_sinks $leaf]] == 0} {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
+  }
+}
 
 # every clock net within the fanout limit, and the control word's leaf with room for one more flop
 set control_gate ""

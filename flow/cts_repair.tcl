@@ -86,6 +86,7 @@ report_corner_slack cts_repair $summary
 report_corner_paths $reports/cts_repair_paths.rpt
 file delete -force $reports/clock_tree_cts.txt $reports/clock_tree_cts_skew.rpt
 report_clock_tree_figures cts_repair $reports/clock_tree_cts.txt
+report_port_skew cts_repair $reports/port_skew.txt 0.45
 
 write_db $build/4_3_cts_repair.odb.tmp
 file rename -force $build/4_3_cts_repair.odb.tmp $build/4_3_cts_repair.odb

@@ -439,6 +439,33 @@ puts "eco cells added $cell_count, loads moved to new nets $rewired"
 # base nets that the new cells took past the fanout limit of 8 give those cells a buffer of their own; cells
 # that are not in the base count as new, the setup repair's buffers too
 set fanout_buffers 0
+set spare_buffers {}
+
+# a free spare buffer of the base within reach of a point: its input still on a spare tie, its output open
+proc free_spare_buffer {x y reach} {
+  set best ""
+  set best_distance $reach
+  foreach inst [$::block getInsts] {
+    if {![string match spare_c*_buf* [$inst getName]] || [$inst getName] in $::spare_buffers} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {[$input getNet] eq "NULL" || ![string match spare_c*_low [[$input getNet] getName]]
+        || [[$inst findITerm X] getNet] ne "NULL"} {
+      continue
+    }
+    lassign [iterm_center $input] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# the new loads of a net over the fanout limit move behind a buffer: a spare of the base within 200 um
+# where there is one, else a new cell
 proc buffer_new_loads {} {
   foreach net [$::block getNets] {
     if {[$net isSpecial] || [string match eco_* [$net getName]]} {
@@ -446,6 +473,7 @@ proc buffer_new_loads {} {
     }
     set loads 0
     set new_pins {}
+    set new_iterms {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
         continue
@@ -453,19 +481,44 @@ proc buffer_new_loads {} {
       incr loads
       if {![dict exists $::placements [[$iterm getInst] getName]]} {
         lappend new_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lappend new_iterms $iterm
       }
     }
     if {$loads > 8 && [llength $new_pins] && $loads - [llength $new_pins] >= 8} {
       error "[$net getName] has [expr {$loads - [llength $new_pins]}] loads of the base; a buffer for the new ones would be a ninth"
     }
-    if {$loads > 8 && [llength $new_pins]} {
-      incr ::fanout_buffers
+    if {$loads <= 8 || ![llength $new_pins]} {
+      continue
+    }
+    incr ::fanout_buffers
+    set x 0.0
+    set y 0.0
+    foreach iterm $new_iterms {
+      lassign [iterm_center $iterm] load_x load_y
+      set x [expr {$x + $load_x / [llength $new_iterms]}]
+      set y [expr {$y + $load_y / [llength $new_iterms]}]
+    }
+    set spare [free_spare_buffer $x $y 200.0]
+    if {$spare ne ""} {
+      lappend ::spare_buffers [$spare getName]
+      $spare setDoNotTouch 0
+      set input [$spare findITerm A]
+      $input disconnect
+      $input connect $net
+      set output [odb::dbNet_create $::block eco_fanout${::fanout_buffers}_net]
+      [$spare findITerm X] connect $output
+      foreach iterm $new_iterms {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $spare setDoNotTouch 1
+    } else {
       incr ::cell_count
       insert_buffer -load_pins $new_pins -buffer_cell sg13g2_buf_4 -buffer_name eco_fanout$::fanout_buffers \
         -net_name eco_fanout${::fanout_buffers}_net
     }
   }
-  puts "fanout buffers $::fanout_buffers, eco cells added $::cell_count"
+  puts "fanout buffers $::fanout_buffers, spare buffers used [llength $::spare_buffers], eco cells added $::cell_count"
 }
 buffer_new_loads
 
@@ -524,7 +577,7 @@ puts "new cells settled: [settle_new_cells 6]"
 estimate_parasitics -placement
 set touch_held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $placements [$inst getName]]} {
+  if {[dict exists $placements [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend touch_held $inst
   }
@@ -682,6 +735,7 @@ foreach inst [$block getInsts] {
 set handle [open $reports/eco_summary.txt w]
 puts $handle "cells_added $added"
 puts $handle "cells_of_the_change $cell_count"
+puts $handle "spare_buffers_used [llength $spare_buffers] [join $spare_buffers]"
 puts $handle "loads_rewired $rewired"
 puts $handle "nets_rerouted $touched"
 close $handle

@@ -18,4 +18,6 @@ report_corner_slack final $summary
 report_corner_paths $reports/final_paths.rpt
 file delete -force $reports/clock_tree_final.txt $reports/clock_tree_final_skew.rpt
 report_clock_tree_figures final $reports/clock_tree_final.txt
+file delete -force $reports/port_skew_final.txt
+report_port_skew final $reports/port_skew_final.txt ""
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

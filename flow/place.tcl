@@ -27,15 +27,5 @@ repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 upsize_violators max_slew
 global_connect
 
-# soft and partial blockages only guide global placement; the detailed placer would treat them as hard
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
-detailed_placement
-optimize_mirroring
-check_placement -verbose -report_file_name $reports/check_placement.rpt
-
-write_db $build/3_place.odb.tmp
-file rename -force $build/3_place.odb.tmp $build/3_place.odb
+write_db $build/3_2_repair.odb.tmp
+file rename -force $build/3_2_repair.odb.tmp $build/3_2_repair.odb

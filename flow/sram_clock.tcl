@@ -31,7 +31,7 @@ set bands [floorplan_bands]
 set spine_x [expr {([lindex [dict get $bands spine] 0] + [lindex [dict get $bands spine] 1]) / 2.0}]
 set band_y [expr {([lindex [dict get $bands mid_band] 0] + [lindex [dict get $bands mid_band] 1]) / 2.0}]
 set srams [find_srams $block]
-set root_net [[$block findBTerm core_clk] getNet]
+set root_net [clock_root_net $block core_clk]
 set sram_clock_cell sg13g2_buf_8
 set trunk [add_clock_buffer sram_clock_trunk $sram_clock_cell $spine_x $band_y $root_net]
 foreach {channel pairs} {channel_a {{0 4} {1 5}} channel_b {{2 6} {3 7}}} {
@@ -78,6 +78,11 @@ if {$offset < $offset_low} {
   error "sram clock offset [format %.3f $offset] ns below $offset_low ns: the branch is too slow"
 }
 
+# registers on port paths against the mean, with margin on the 0.5 ns that sign-off allows, since
+# routing moves the arrivals again
+file delete -force $reports/port_skew.txt
+report_port_skew sram_clock $reports/port_skew.txt 0.45
+
 set handle [open $reports/sram_clock.txt w]
 foreach corner {slow fast} {
   puts $handle [format "%s register_mean_ns %.3f sram_mean_ns %.3f offset_ns %.3f" $corner \
@@ -85,6 +90,7 @@ foreach corner {slow fast} {
 }
 puts $handle "delay_stages $step"
 close $handle
+exec cat $reports/port_skew.txt >> $reports/sram_clock.txt
 
 write_db $build/4_2_sram_clock.odb.tmp
 file rename -force $build/4_2_sram_clock.odb.tmp $build/4_2_sram_clock.odb

@@ -14,13 +14,17 @@ TARGET = 32000
 INVENTORY = """read_db {%s}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  puts "instance [$master getName] [$master getType] [$inst getPlacementStatus]"
+  puts "instance [$master getName] [$master getType] [$inst getPlacementStatus] [$inst getName]"
 }
 puts "inventory done"
 """
 
 
-def kind_of(name, master_type):
+def kind_of(name, master_type, instance):
+    if re.fullmatch(r"spare_c\d+_tie\d+", instance):
+        return "spare tie"
+    if instance.startswith("spare_c"):
+        return "spare"
     if master_type.startswith("BLOCK"):
         return "macro"
     if master_type == "CORE_WELLTAP" or "tap" in name:
@@ -61,10 +65,10 @@ def main():
         unplaced = Counter()
         done = False
         for line in result.stdout.splitlines():
-            match = re.fullmatch(r"instance (\S+) (\S+) (\S+)", line)
+            match = re.fullmatch(r"instance (\S+) (\S+) (\S+) (\S+)", line)
             if match:
-                name, master_type, status = match.groups()
-                kind = kind_of(name, master_type)
+                name, master_type, status, instance = match.groups()
+                kind = kind_of(name, master_type, instance)
                 counts[kind] += 1
                 if status not in ("PLACED", "FIRM", "LOCKED", "FIXED", "COVER"):
                     unplaced[kind] += 1
@@ -85,17 +89,22 @@ def main():
     cells = counts["cell"]
     deviation = 100.0 * (cells - TARGET) / TARGET
     print(f"{'kind':<8} {'count':>7}")
-    for kind in ("cell", "macro", "tap", "decap", "fill"):
-        print(f"{kind:<8} {counts[kind]:>7}")
-    print(f"placed cells {cells} (no fill, tap or decap), target about {TARGET}, deviation {deviation:+.1f}%, "
+    for kind in ("cell", "spare", "spare tie", "macro", "tap", "decap", "fill"):
+        print(f"{kind:<9} {counts[kind]:>7}")
+    spares = counts["spare"] + counts["spare tie"]
+    print(f"placed cells {cells} (no spare, fill, tap or decap), target about {TARGET}, deviation {deviation:+.1f}%, "
           f"ceiling {ceiling}")
-    if unplaced["cell"] or unplaced["macro"]:
-        print(f"FAIL cell count: {unplaced['cell']} cells and {unplaced['macro']} macros not placed in {args.db}")
+    print(f"spare cells {counts['spare']} and their tie cells {counts['spare tie']}, "
+          f"{100.0 * counts['spare'] / cells:.2f}% of the placed cells")
+    if unplaced["cell"] or unplaced["macro"] or unplaced["spare"] or unplaced["spare tie"]:
+        print(f"FAIL cell count: {unplaced['cell']} cells, {unplaced['spare'] + unplaced['spare tie']} spares and "
+              f"{unplaced['macro']} macros not placed in {args.db}")
         return 1
-    if cells > ceiling:
-        print(f"FAIL cell count: {cells} placed cells over the ceiling of {ceiling}")
+    if cells + spares > ceiling:
+        print(f"FAIL cell count: {cells} placed cells and {spares} spares over the ceiling of {ceiling}")
         return 1
-    print(f"PASS cell count: {cells} placed cells, {deviation:+.1f}% from {TARGET}, within {ceiling}")
+    print(f"PASS cell count: {cells} placed cells, {deviation:+.1f}% from {TARGET}, and {spares} spare and tie cells, "
+          f"within {ceiling}")
     return 0
 
 

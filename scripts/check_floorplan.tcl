@@ -311,7 +311,13 @@ proc source_port {net} {
   return ""
 }
 
-set flops [scan_flops $block]
+# spare flops join a chain only when a change takes them into use
+set flops {}
+foreach inst [scan_flops $block] {
+  if {![string match spare_c* [$inst getName]]} {
+    lappend flops $inst
+  }
+}
 set expect_chains [string match 3_* $database]
 set stitched 0
 foreach inst $flops {

@@ -7,6 +7,9 @@ SCAN_DB ?= $(FINAL_DB)
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 CLOCK_DB ?= $(FINAL_DB)
 COUNT_DB ?= $(FINAL_DB)
+SPARE_DB ?= $(FINAL_DB)
+# the base's placed database, for the eco revision too, since its spares must stand where the base placed them
+SPARE_REFERENCE ?= build/tsm/3_place.odb
 # the RTL of the revision that the four-state simulation runs
 FOUR_STATE_DESIGN ?= design.json
 # the committed views of the revision, and the layout they are held to
@@ -15,7 +18,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 ABSTRACT_ARGS = --gds $(BUILD)/6_final.gds --def $(BUILD)/6_final.def --layer-map $(PLATFORM_DIR)/sg13g2.map \
   --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --straps-per-net 35 --strap-pitch 60
 
-OWN_CHECKS = scan-shift four-state clock-report cell-count boundary-timing abstract
+OWN_CHECKS = scan-shift four-state clock-report cell-count spares boundary-timing abstract
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -36,6 +39,10 @@ clock-report:
 
 cell-count:
 	$(PYTHON) scripts/cell_count.py --db $(COUNT_DB) --out $(OWN_BUILD)/cell_count
+
+# spare clusters on the final layout: ties, reach, reserved clock sinks and placement since the base placed them
+spares:
+	$(PYTHON) scripts/check_spares.py --db $(SPARE_DB) --reference $(SPARE_REFERENCE) --out $(OWN_BUILD)/spares
 
 # port timing of the flat layout against its committed timing views, at every corner and mode
 boundary-timing:
@@ -62,6 +69,9 @@ clock-report-bad:
 
 cell-count-bad:
 	$(PYTHON) tests/own_checks_bad.py cell-count --db $(COUNT_DB) --out $(OWN_BUILD)/bad
+
+spares-bad:
+	$(PYTHON) tests/own_checks_bad.py spares --db $(SPARE_DB) --reference $(SPARE_REFERENCE) --out $(OWN_BUILD)/bad
 
 boundary-timing-bad:
 	$(PYTHON) tests/own_checks_bad.py boundary-timing --build $(BUILD) --views $(VIEWS) --out $(OWN_BUILD)/bad

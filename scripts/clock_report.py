@@ -32,6 +32,7 @@ def corner_figures(corner, args, failures):
     for line in result.stdout.splitlines():
         group = re.fullmatch(rf"figure {corner} (\w+) pins (\d+)(?: min (\S+) mean (\S+) max (\S+))?", line)
         strays = re.fullmatch(rf"figure {corner} strays (\d+) ?(.*)", line)
+        spares = re.fullmatch(rf"figure {corner} spare_flops_tied (\d+)", line)
         offset = re.fullmatch(rf"figure {corner} sram_offset (\S+)", line)
         usage = re.fullmatch(rf"figure {corner} utilization cells (\S+) macros (\S+) core (\S+)", line)
         pin_net = re.fullmatch(rf"figure {corner} pin_net (\w+) total_pf (\S+) wire_pf (\S+) loads (\d+) "
@@ -48,6 +49,8 @@ def corner_figures(corner, args, failures):
             if figures["strays"]:
                 failures.append(f"{corner}: {strays.group(1)} register clock pins on no clock or on an unexpected "
                                 f"one, such as {strays.group(2)}")
+        elif spares:
+            figures["spares"] = int(spares.group(1))
         elif offset:
             figures["offset"] = float(offset.group(1))
         elif pin_net:
@@ -66,7 +69,7 @@ def corner_figures(corner, args, failures):
             figures["warnings"] += 1
         elif not TOOL_LINES.match(line):
             failures.append(f"{corner}: unparsed line in {log}: {line}")
-    missing = [key for key in GROUPS + ("strays", "offset", "utilization", "parasitics", "pin_nets", "done")
+    missing = [key for key in GROUPS + ("strays", "spares", "offset", "utilization", "parasitics", "pin_nets", "done")
                if key not in figures]
     if missing:
         failures.append(f"{corner}: missing from the report: {' '.join(missing)}, log in {log}")
@@ -120,6 +123,8 @@ def main():
                   f"{100 * (cells + macros) / core:.1f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
                   f"core {core:.0f} um2), {figures['warnings']} tool warnings in {args.out / f'clock_{corner}.log'}")
     for corner, figures in results.items():
+        if "spares" in figures:
+            print(f"{corner}: {figures['spares']} spare flops with their clock pin tied low, on no clock")
         for clock, (total, wire, loads, farthest) in sorted(figures.get("pin_nets", {}).items()):
             print(f"{corner}: the {clock} pin drives {total:.4f} pF, {wire:.4f} pF of it wire, to {loads} loads, the "
                   f"farthest {farthest:.0f} um away")

@@ -77,6 +77,7 @@ proc figures {label times} {
 sta::worst_slack_cmd max
 set times [dict create core_clk {} ro_clk {} sram {}]
 set strays {}
+set spares_tied 0
 foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock == 1"] {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
   set clocks [get_property $pin clocks]
@@ -85,6 +86,9 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock == 
     dict lappend times sram [arrival $pin]
   } elseif {$cell ne $sram_master && $clock in {core_clk ro_clk}} {
     dict lappend times $clock [arrival $pin]
+  } elseif {![llength $clocks] && [string match spare_c* [get_full_name [get_cells -of_objects $pin]]]
+            && [string match spare_c*_low [get_full_name [get_nets -of_objects $pin]]]} {
+    incr spares_tied
   } else {
     lappend strays "[get_full_name $pin]:[join [lmap item $clocks {get_property $item full_name}] +]"
   }
@@ -96,6 +100,7 @@ if {$core_mean ne "" && $sram_mean ne ""} {
   puts [format "figure %s sram_offset %.4f" $corner [expr {$core_mean - $sram_mean}]]
 }
 puts "figure $corner strays [llength $strays] [lrange $strays 0 2]"
+puts "figure $corner spare_flops_tied $spares_tied"
 
 # utilization over the core, fill, decap and taps left out
 set cell_area 0.0

@@ -318,7 +318,11 @@ def main():
         in_chains = [flop for chain in chains for flop in chain["flops"]]
         if len(in_chains) != len(set(in_chains)):
             failures.append("a scan flop stands in two chains")
-        outside = scan_flops - set(in_chains)
+        # free spare flops join a chain only when a change takes them into use
+        spares_outside = {flop for flop in scan_flops - set(in_chains) if flop.startswith("spare_c")}
+        outside = scan_flops - set(in_chains) - spares_outside
+        if spares_outside:
+            print(f"spare flops in no chain: {len(spares_outside)}")
         if outside:
             failures.append(f"{len(outside)} scan flops in no chain, such as {sorted(outside)[0]}")
         for index, chain in enumerate(chains):

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import shutil
 import subprocess
@@ -174,6 +175,147 @@ def cell_count(args):
     return passed
 
 
+SPARE_EDITS = """read_db $::env(DB)
+set block [ord::get_db_block]
+
+# dont_touch blocks every connection change, so it is lifted around each edit
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  if {$net ne ""} {
+    $iterm connect $net
+  }
+  $inst setDoNotTouch $kept
+}
+
+proc tie_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc tie_net {inst} {
+  return [[$inst findITerm L_LO] getNet]
+}
+
+switch $::env(CASE) {
+  floating {
+    foreach inst [$block getInsts] {
+      set iterm [$inst findITerm A]
+      if {![string match spare_c*_nand* [$inst getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [[$other getInst] getName]
+        }
+      }
+      if {[string match spare_c*_tie* $driver]} {
+        reconnect $iterm ""
+        puts "edited [$inst getName]/A"
+        break
+      }
+    }
+  }
+  region {
+    set removed {}
+    set nets {}
+    foreach cluster $::env(CLUSTERS) {
+      foreach inst [$block getInsts] {
+        if {[string match spare_${cluster}_* [$inst getName]]} {
+          lappend removed $inst
+        }
+      }
+      foreach inst [$block getInsts] {
+        if {[string match spare_${cluster}_tie* [$inst getName]] && [tie_net $inst] ne "NULL"} {
+          lappend nets [tie_net $inst]
+        }
+      }
+    }
+    foreach inst $removed {
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    puts "edited [llength $removed] spares of clusters $::env(CLUSTERS) removed"
+  }
+  tie_fanout {
+    set target [tie_net [$block findInst spare_c00_tie0]]
+    foreach inst [$block getInsts] {
+      if {$target eq "NULL" || ![string match spare_c00_tie* [$inst getName]] || [tie_net $inst] eq $target} {
+        continue
+      }
+      foreach iterm [tie_loads [tie_net $inst]] {
+        if {[llength [tie_loads $target]] < 9} {
+          reconnect $iterm $target
+        }
+      }
+    }
+    if {$target ne "NULL" && [llength [tie_loads $target]] == 9} {
+      puts "edited spare_c00_tie0 with 9 inputs"
+    }
+  }
+}
+write_db $::env(OUTPUT)
+"""
+
+
+# a copy of the final database with one edit to its spares
+def edit_spares(database, case, bad, clusters=()):
+    bad.parent.mkdir(parents=True, exist_ok=True)
+    bad.unlink(missing_ok=True)
+    script = bad.parent / "spare_edits.tcl"
+    script.write_text(SPARE_EDITS)
+    environment = dict(os.environ, DB=str(database.resolve()), CASE=case, OUTPUT=str(bad),
+                       CLUSTERS=" ".join(clusters))
+    result = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "4", str(script)], capture_output=True,
+                            text=True, env=environment, timeout=900)
+    (bad.parent / f"{bad.stem}.log").write_text(result.stdout + result.stderr)
+    edited = re.search(r"^edited (.*)$", result.stdout, re.M)
+    if result.returncode != 0 or not edited or not bad.is_file():
+        raise RuntimeError(f"the {case} edit of {database} failed, log in {bad.parent / f'{bad.stem}.log'}")
+    return f"{bad.name}: {edited.group(1)}"
+
+
+# the check runs on the database as it stands first, so that no bad case is credited with a failure that
+# the good database shows already
+def spares(args):
+    build = args.out / "spares"
+    clusters = build / "good" / "clusters.tsv"
+    clusters.unlink(missing_ok=True)
+    command = [PYTHON, "scripts/check_spares.py", "--reference", str(args.reference)]
+    good = subprocess.run(command + ["--db", str(args.db), "--out", str(build / "good")], capture_output=True,
+                          text=True, cwd=ROOT)
+    if not clusters.is_file():
+        raise RuntimeError(f"the check on {args.db} wrote no cluster table:\n{good.stdout[-2000:]}")
+    rows = [row.split("\t") for row in clusters.read_text().splitlines()[1:]]
+    own = [(float(row[2]), float(row[3])) for row in rows if row[1] == "readout"]
+    if not own:
+        raise RuntimeError(f"no cluster of the readout region in {clusters}")
+    # the region's own clusters and every neighbour that could reach its cells instead
+    readout = [row[0] for row in rows
+               if any(abs(float(row[2]) - x) + abs(float(row[3]) - y) <= 500.0 for x, y in own)]
+
+    passed = True
+    cases = (("floating_input.odb", "floating", (), r"floating input\): spare_c\d+_nand\d+/A"),
+             ("readout_without_cluster.odb", "region", readout,
+              r"region readout has no cluster with free spares within bounds"),
+             ("tie_nine_inputs.odb", "tie_fanout", (), r"spare_c00_tie0(_low)? drives 9"))
+    for name, case, chosen, pattern in cases:
+        if re.search(pattern, good.stdout, re.M):
+            print(f"FAIL: the database as it stands already shows {pattern}")
+            passed = False
+            continue
+        bad = build / name
+        title = edit_spares(args.db, case, bad, chosen)
+        passed &= expect_failure(title, command + ["--db", str(bad), "--out", str(build / Path(name).stem)],
+                                 pattern)
+    return passed
+
+
 # the committed slow view with link_data[0]'s setup arc for a rising input 100 ps longer
 def edit_setup_arc(views, bad):
     shutil.rmtree(bad, ignore_errors=True)
@@ -221,9 +363,10 @@ def abstract(args):
 
 def main():
     parser = argparse.ArgumentParser(description="runs each of the project's own checks on a deliberately bad input")
-    parser.add_argument("check", choices=["scan-shift", "four-state", "clock-report", "cell-count",
+    parser.add_argument("check", choices=["scan-shift", "four-state", "clock-report", "cell-count", "spares",
                                           "boundary-timing", "abstract"])
-    parser.add_argument("--db", type=Path, help="database for scan-shift, clock-report and cell-count")
+    parser.add_argument("--db", type=Path, help="database for scan-shift, clock-report, cell-count and spares")
+    parser.add_argument("--reference", type=Path, help="placed database of the base for spares")
     parser.add_argument("--chains", type=Path, help="chain report for scan-shift")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--build", type=Path, help="build folder for boundary-timing")
@@ -237,10 +380,13 @@ def main():
         parser.error(f"{args.check} needs --db")
     if args.check == "scan-shift" and args.chains is None:
         parser.error("scan-shift needs --chains")
+    if args.check == "spares" and args.reference is None:
+        parser.error("spares needs --reference")
     args.out = args.out.resolve()
     try:
         passed = {"scan-shift": scan_shift, "four-state": four_state, "clock-report": clock_report,
-                  "cell-count": cell_count, "boundary-timing": boundary_timing, "abstract": abstract}[args.check](args)
+                  "cell-count": cell_count, "spares": spares, "boundary-timing": boundary_timing,
+                  "abstract": abstract}[args.check](args)
     except Exception as error:
         print(f"error: {error}")
         passed = False

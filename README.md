@@ -40,9 +40,9 @@ and in the run record.
 
 | Release | Commit | What changed | Verdicts |
 |---|---|---|---|
-| 1.0 | 91edf1a (tag `v1.0`); run f06, sign-off at 932386d | first release of both revisions | SIGNOFF PASS `tsm` (31 checks) and `tsm-eco` (32 checks) under `--release` |
-| 1.1 | e1b51fc, where both release runs passed (tag `v1.1` on the commit of their records); run f07 | hand-off views committed and held to the layout (`rebuilt`, boundary timing, abstract); timing views with the block's on-chip variation; clock budget for the chip; congestion report under the build folder; the eco stage buffers base nets that its routing pushes past a limit | SIGNOFF PASS `tsm` (31 checks) and `tsm-eco` (32 checks) under `--release` |
-| 1.2 | 5f23514, where both release runs passed (tag `v1.2` on the commit of their records); run f10 | power 78.83 to 69.96 mW on the workload run: clock gates in the link channels (RTL), a clock tree of sized buffers without balancing loads, power recovery after the tree; power goal in the sign-off configuration; the eco patch names the netlist change's count source and close cycle | SIGNOFF PASS `tsm` (31 checks, goal `power_mw` <= 70.9 passed) and `tsm-eco` (32 checks) under `--release` |
+| 1.0 | 91edf1a; run f06, sign-off at 932386d | first release of both revisions | SIGNOFF PASS `tsm` (31 checks) and `tsm-eco` (32 checks) under `--release` |
+| 1.1 | e1b51fc, where both release runs passed (their records are committed at 30ed164); run f07 | hand-off views committed and held to the layout (`rebuilt`, boundary timing, abstract); timing views with the block's on-chip variation; clock budget for the chip; congestion report under the build folder; the eco stage buffers base nets that its routing pushes past a limit | SIGNOFF PASS `tsm` (31 checks) and `tsm-eco` (32 checks) under `--release` |
+| 1.2 | 5f23514, where both release runs passed (their records are committed at 19277dc); run f10 | power 78.83 to 69.96 mW on the workload run: clock gates in the link channels (RTL), a clock tree of sized buffers without balancing loads, power recovery after the tree; power goal in the sign-off configuration; the eco patch names the netlist change's count source and close cycle | SIGNOFF PASS `tsm` (31 checks, goal `power_mw` <= 70.9 passed) and `tsm-eco` (32 checks) under `--release` |
 
 Each release rebuilds from its commit with `make record` (whose figures the
 release's `runs/signoff.csv` holds) and `make release`. The layouts of
