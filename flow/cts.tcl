@@ -139,72 +139,131 @@ foreach net [clock_nets [port_clock_nets $block]] {
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_placement.rpt
 
-# each spare flop gives up its place on the leaf that the tree built around it, which leaves a free
-# sink near every cluster, and its clock pin is tied low
-set handle [open $reports/spare_sinks.tsv w]
-puts $handle "flop\tcluster\tleaf_net\tleaf_driver\tsinks_left\tdistance_um"
-set released {}
+# a free sink near every spare cluster: the nearest ungated core_clk leaf with room, within 300 um of a
+# spare flop, else a tap buffer at the cluster fed from the nearest ungated clock net with room. A tap's
+# feed toggles in every cycle (some 15 uW), so leaves with room are taken first; spare flops on the tree
+# itself cost 1.3 mW in a trial (run f11), and 300 um of clock wire to a new flop adds about 30 ps
+set sink_reach 300.0
+set ungated {}
+set pending [list [clock_root_net $block core_clk]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  lappend ungated $net
+  foreach iterm [clock_sinks $net] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+      lappend pending [[$inst findITerm X] getNet]
+    }
+  }
+}
+set room [dict create]
+set pins [dict create]
+foreach net $ungated {
+  set sinks [clock_sinks $net]
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [iterm_center $iterm]
+  }
+  dict set pins [$net getName] $points
+  set registers 0
+  foreach iterm $sinks {
+    incr registers [is_register [$iterm getInst]]
+  }
+  if {[llength $sinks] < 8} {
+    dict set room [$net getName] [list [expr {8 - [llength $sinks]}] [expr {$registers > 0}] $net]
+  }
+}
+proc nearest_pin {points flops} {
+  set best 1e9
+  foreach flop $flops {
+    lassign $flop x y
+    foreach point $points {
+      lassign $point px py
+      set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
+    }
+  }
+  return $best
+}
+set clusters [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^(spare_c\d+)_flop} [$inst getName] -> cluster]} {
+  if {[regexp {^(spare_c\d+)_flop} [$inst getName] -> cluster]} {
+    dict lappend clusters $cluster [iterm_center [$inst findITerm CLK]]
+  }
+}
+set candidates {}
+dict for {cluster flops} $clusters {
+  dict for {name entry} $room {
+    lassign $entry free is_leaf net
+    if {$is_leaf} {
+      lappend candidates [list [nearest_pin [dict get $pins $name] $flops] $cluster $name]
+    }
+  }
+}
+set reserved [dict create]
+foreach candidate [lsort -real -index 0 $candidates] {
+  lassign $candidate distance cluster name
+  lassign [dict get $room $name] free is_leaf net
+  if {$distance > $sink_reach || [dict exists $reserved $cluster] || $free == 0} {
     continue
   }
-  set clock_pin [$inst findITerm CLK]
-  set leaf [$clock_pin getNet]
-  if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} {
-    error "spare flop [$inst getName] is not on the clock tree"
-  }
-  lassign [iterm_center $clock_pin] x y
-  set driver ""
-  set distance 1e9
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [[$iterm getInst] getName]
-    }
-    if {[$iterm getInst] ne $inst} {
-      lassign [iterm_center $iterm] pin_x pin_y
-      set distance [expr {min($distance, abs($pin_x - $x) + abs($pin_y - $y))}]
-    }
-  }
-  $clock_pin disconnect
-  set tie ""
-  foreach net [$block getNets] {
-    if {[string match ${cluster}_tie* [$net getName]]
-        && ($tie eq "" || [llength [$net getITerms]] < [llength [$tie getITerms]])} {
-      set tie $net
-    }
-  }
-  if {$tie eq "" || [llength [$tie getITerms]] > 8} {
-    error "no tie of $cluster with room for the clock pin of [$inst getName]"
-  }
-  $clock_pin connect $tie
-  $inst setDoNotTouch 1
-  lappend released [list [$inst getName] $cluster $leaf $driver $distance]
+  dict set reserved $cluster [list $name leaf $distance]
+  dict set room $name [list [expr {$free - 1}] $is_leaf $net]
 }
-set empty_leaves 0
-foreach item $released {
-  lassign $item name cluster leaf driver distance
-  set left [llength [clock_sinks $leaf]]
-  if {$left == 0} {
-    incr empty_leaves
+set taps 0
+set tap_master [[ord::get_db] findMaster sg13g2_buf_2]
+dict for {cluster flops} $clusters {
+  if {[dict exists $reserved $cluster]} {
+    continue
   }
-  puts $handle [format "%s\t%s\t%s\t%s\t%d\t%.1f" $name $cluster [$leaf getName] $driver $left $distance]
+  set best ""
+  set best_distance 1e9
+  dict for {name entry} $room {
+    lassign $entry free is_leaf net
+    set distance [nearest_pin [dict get $pins $name] $flops]
+    if {$free > 0 && $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no ungated clock net with room for the tap of $cluster"
+  }
+  lassign [dict get $room $best] free is_leaf net
+  dict set room $best [list [expr {$free - 1}] $is_leaf $net]
+  set x 0.0
+  set y 0.0
+  foreach flop $flops {
+    set x [expr {$x + [lindex $flop 0] / [llength $flops]}]
+    set y [expr {$y + [lindex $flop 1] / [llength $flops]}]
+  }
+  set tap_name clock_tap_[string map {spare_ {}} $cluster]
+  set tap [odb::dbInst_create $block $tap_master $tap_name]
+  $tap setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect $net
+  set output [odb::dbNet_create $block $tap_name]
+  $output setSigType CLOCK
+  [$tap findITerm X] connect $output
+  dict set reserved $cluster [list [$output getName] tap $best_distance]
+  incr taps
+}
+detailed_placement
+global_connect
+set handle [open $reports/spare_sinks.tsv w]
+puts $handle "cluster\tclock_net\tkind\tfree_sinks\tdistance_um"
+dict for {cluster entry} $reserved {
+  lassign $entry name kind distance
+  if {$kind eq "tap"} {
+    set tap [$block findInst $name]
+    $tap setDoNotTouch 1
+    puts $handle [format "%s\t%s\ttap\t8\t%.1f" $cluster $name [nearest_pin [list [iterm_center [$tap findITerm X]]] \
+      [dict get $clusters $cluster]]]
+  } else {
+    puts $handle [format "%s\t%s\tleaf\t%d\t%.1f" $cluster $name [lindex [dict get $room $name] 0] $distance]
+  }
 }
 close $handle
-puts "spare flops released from the tree: [llength $released], leaves left empty: $empty_leaves"
-
-# a leaf that held spare flops alone stays as the cluster's reserved tap, and nothing may remove it;
-# supplies first, since global_connect passes by dont_touch instances
-global_connect
-foreach item $released {
-  set leaf [lindex $item 2]
-  if {[llength [clock_sinks $leaf]] == 0} {
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        [$iterm getInst] setDoNotTouch 1
-      }
-    }
-  }
-}
+puts "spare clusters with a free sink on a leaf within $sink_reach um: [expr {[dict size $clusters] - $taps}], with a tap: $taps"
 
 # every clock net within the fanout limit, and the control word's leaf with room for one more flop
 set control_gate ""

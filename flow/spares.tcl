@@ -206,15 +206,14 @@ proc place_cluster {insts x y} {
   }
 }
 
-# spare flops take the synchronized core reset and scan_en, both static in operation, and sit on the
-# core_clk root until the tree is built, so that each leaves a free sink on an ungated leaf near it
+# spare flops take the synchronized core reset and scan_en, both static in operation, and their clock
+# pins are tied with the other inputs; the tree stage reserves a free clock sink near each cluster
 set reset_net [$block findNet core_reset_n]
 set scan_enable_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
 set scan_enable_net [[$scan_enable_buffer findITerm X] getNet]
-set clock_net [[$block findBTerm core_clk] getNet]
-foreach net [list $reset_net $scan_enable_net $clock_net] {
+foreach net [list $reset_net $scan_enable_net] {
   if {$net eq "NULL"} {
-    error "spare flops: reset, scan enable or clock net not found"
+    error "spare flops: reset or scan enable net not found"
   }
 }
 set tie_master [[ord::get_db] findMaster [lindex $tie_low 0]]
@@ -223,12 +222,12 @@ puts $handle "cluster\tinstance\tmaster\tsite_x_um\tsite_y_um"
 set spares 0
 set ties 0
 set held {}
+set flops_held {}
 set cluster 0
 foreach site $sites {
   set name [format spare_c%02d $cluster]
   set insts {}
   set tied {}
-  set flops 0
   foreach kind $spare_kinds {
     lassign $kind label master_name count
     set master [[ord::get_db] findMaster $master_name]
@@ -244,22 +243,13 @@ foreach site $sites {
         switch -- [[$iterm getMTerm] getName] {
           RESET_B { $iterm connect $reset_net }
           SCE { $iterm connect $scan_enable_net }
-          CLK {
-            if {$label eq "flop"} {
-              $iterm connect $clock_net
-              incr flops
-            } else {
-              lappend tied $iterm
-            }
-          }
           default { lappend tied $iterm }
         }
       }
     }
   }
 
-  # a tie cell for every eight inputs, the flops' clock pins counted in, since they are tied once the tree is built
-  set tie_count [expr {([llength $tied] + $flops + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+  set tie_count [expr {([llength $tied] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
   for {set j 0} {$j < $tie_count} {incr j} {
     set tie [odb::dbInst_create $block $tie_master ${name}_tie$j]
     set net [odb::dbNet_create $block ${name}_tie${j}_low]
@@ -273,6 +263,8 @@ foreach site $sites {
   foreach inst $insts {
     if {[$inst findITerm Q] eq "NULL"} {
       lappend held $inst
+    } else {
+      lappend flops_held $inst
     }
   }
   place_cluster $insts {*}$site
@@ -300,6 +292,11 @@ close $handle
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 global_connect
+
+# the flops are held once their reset and scan enable nets are buffered
+foreach inst $flops_held {
+  $inst setDoNotTouch 1
+}
 
 write_db $build/3_3_spares.odb.tmp
 file rename -force $build/3_3_spares.odb.tmp $build/3_3_spares.odb

@@ -396,25 +396,60 @@ def measure_reach(design, clusters, spares, args, problems):
     return reach
 
 
-# a free sink on an ungated core_clk leaf for each cluster with a free flop, greedy by distance so that no slot is
-# counted twice
+# a free sink on an ungated core_clk leaf for each cluster with a free flop, no slot counted twice: the
+# assignment whose longest distance is least, by matching over the distances in turn
 def reserve_sinks(design, serving, spares, args, problems):
     slots = {leaf["net"]: args.leaf_fanout - leaf["sinks"] for leaf in design["leaves"]
              if leaf["sinks"] < args.leaf_fanout}
-    candidates = []
+    options = {}
     for cluster, contents in serving.items():
         flops = [spares[name]["centre"] for name in contents["free"] if spares[name]["kind"] == "flop"]
         if not flops:
             continue
         contents["sink"] = None
-        for leaf in design["leaves"]:
-            if leaf["net"] in slots and leaf["points"]:
-                distance = min(math.hypot(fx - px, fy - py) for fx, fy in flops for px, py in leaf["points"])
-                candidates.append((distance, cluster, leaf["net"]))
-    for distance, cluster, net in sorted(candidates):
-        if serving[cluster]["sink"] is None and slots[net] > 0:
-            serving[cluster]["sink"] = (net, distance)
-            slots[net] -= 1
+        options[cluster] = sorted(
+            (min(math.hypot(fx - px, fy - py) for fx, fy in flops for px, py in leaf["points"]), leaf["net"])
+            for leaf in design["leaves"] if leaf["net"] in slots and leaf["points"])
+
+    def match(bound):
+        taken = defaultdict(list)
+
+        def place(cluster, seen):
+            for distance, net in options[cluster]:
+                if distance > bound:
+                    break
+                if net in seen:
+                    continue
+                seen.add(net)
+                if len(taken[net]) < slots[net]:
+                    taken[net].append(cluster)
+                    return True
+                for other in list(taken[net]):
+                    taken[net].remove(other)
+                    taken[net].append(cluster)
+                    if place(other, seen):
+                        return True
+                    taken[net].remove(cluster)
+                    taken[net].append(other)
+            return False
+
+        for cluster in sorted(options):
+            if not place(cluster, set()):
+                return None
+        return {cluster: net for net, members in taken.items() for cluster in members}
+
+    bounds = sorted({distance for choices in options.values() for distance, _ in choices})
+    best = None
+    low, high = 0, len(bounds) - 1
+    while low <= high:
+        middle = (low + high) // 2
+        found = match(bounds[middle])
+        if found is not None:
+            best, high = found, middle - 1
+        else:
+            low = middle + 1
+    for cluster, net in (best or {}).items():
+        serving[cluster]["sink"] = (net, dict((name, distance) for distance, name in options[cluster])[net])
     for cluster, contents in sorted(serving.items()):
         if "sink" not in contents:
             continue
@@ -500,7 +535,7 @@ def main():
     parser.add_argument("--out", type=Path, required=True, help="build folder of this check")
     parser.add_argument("--cell-reach", type=float, default=200.0, help="cell to cluster with free spares, um")
     parser.add_argument("--register-reach", type=float, default=200.0, help="register to free spare flop, um")
-    parser.add_argument("--sink-reach", type=float, default=150.0, help="cluster to its reserved clock sink, um")
+    parser.add_argument("--sink-reach", type=float, default=300.0, help="cluster to its reserved clock sink, um")
     parser.add_argument("--tie-fanout", type=int, default=8, help="most inputs on one spare tie net")
     parser.add_argument("--leaf-fanout", type=int, default=8, help="most sinks on one clock leaf")
     args = parser.parse_args()
