@@ -221,7 +221,7 @@ proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
   }
   return [lsort $pins]
 }
@@ -722,6 +722,71 @@ if {$electrical} {
   check_placement -verbose -report_file_name $reports/eco_placement_electrical.rpt
   global_connect
   incr touched [route_changed_nets $signatures _electrical]
+}
+
+# setup of the new logic on the routed parasitics: in a trial on run f11's base the late flag reached link
+# 5's fill table 0.12 ns late once routed, through a new and2_1 with eight loads. New cells are sized up
+# with every base cell and net held, moved cells are legalized, and the nets whose pins changed are routed
+# again
+set routed $build/6_eco_routed_final.odb
+write_db $routed
+exec env DB=$routed SPEF=$build/6_eco_routed_final.spef BUILD=$build openroad -exit -no_init flow/extract.tcl \
+  >@ stdout 2>@ stderr
+read_corner_spefs $build/6_eco_routed_final.spef {slow fast}
+set routed_slack [corner_slack slow max]
+puts [format "setup slack of the routed change: %.3f ns" $routed_slack]
+if {$routed_slack < 0.05} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set signatures [$net getName] [net_signature $net]
+    }
+  }
+  global_route -start_incremental
+  set touch_held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $placements [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend touch_held $inst
+    }
+  }
+  set nets_held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set reaches_new 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $placements [[$iterm getInst] getName]]} {
+        set reaches_new 1
+      }
+    }
+    if {!$reaches_new} {
+      $net setDoNotTouch 1
+      lappend nets_held $net
+    }
+  }
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup swap"
+  foreach inst $touch_held {
+    $inst setDoNotTouch 0
+  }
+  foreach net $nets_held {
+    $net setDoNotTouch 0
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $placements [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose -report_file_name $reports/eco_placement_setup.rpt
+  global_connect
+  incr touched [route_changed_nets $signatures _setup]
 }
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
