@@ -142,3 +142,123 @@ Second review
        the winners and holds ``trk_valid`` low until the first crossing
        filed after it.
      - run ``resync``
+
+Review of the spare-cell base and the metal-only change
+-------------------------------------------------------
+
+The plan for release 1.3, which adds spare cells and clock-pin buffers to
+the base, and for the metal-only revision ``meco``, which adds a mask of the
+links driven from the configuration block, was reviewed against release
+1.2's layout, flow and sign-off configuration, for faults at limits, errors
+and mode changes and against the budgets. Release 1.4, which holds
+``meco``, is not yet built, so the checks that cover its rows are still to
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - The flow routes signals and clock trunks up to TopMetal1, and an
+       incremental route moves neighbouring wires of any kind, so a
+       metal-only change altered frozen TopMetal1 and TopVia1 and failed
+       its frozen check.
+     - serious
+     - The changed nets are routed in a session of their own, with every
+       other net's wiring held as special wires and new routes on Metal2 to
+       Metal5 only, and are then spliced into the patched database.
+     - frozen check of ``meco`` with TopMetal1 and TopVia1 among its layers
+       (release 1.4, not yet built)
+   * - R14
+     - A spare flop had no clock, reset or scan-enable load to join in
+       metal. Leaves and the reset net drive eight loads, so a ninth broke
+       the fanout limit, and a gated leaf clocks only while its gate is open.
+       Spare flops kept on the tree cost 0.4 to 0.9 mW against a power margin
+       of 0.94 mW.
+     - serious
+     - Spare flops take the synchronized core reset and ``scan_en`` in the
+       base, both static in operation, and their clock pins are tied. The
+       tree stage reserves for each cluster a free sink on an ungated
+       ``core_clk`` leaf within 300 um, or adds a tap buffer at the cluster
+       (see Implementation plan, Spare cells). Run f11 tried spare flops on
+       the tree during its build instead, and its clock network took 1.46 mW
+       more.
+     - spare check on the final base (clock, reset and scan-enable figures),
+       and sign-off's constrained check, which reports no unclocked register
+       (run f11)
+   * - R15
+     - The clock-pin buffers move every clock arc of the timing views, so
+       committed views can only come from a build made before them. A
+       release built from one commit with release 1.2's views failed
+       sign-off's ``rebuilt`` check.
+     - serious
+     - A first build makes the views, which are committed, and the release
+       build reproduces that layout byte for byte. Commits between the two
+       add only views and records, which no stage reads.
+     - the release record, which names the build commit and shows DEF and
+       netlist equal to those of the first build, run f13 (release build to
+       come)
+   * - R16
+     - The eco revision added 193 of its 200 cells on release 1.2's base,
+       and a base that is placed again can need more repair buffers.
+     - serious
+     - The eco stage takes the buffer for the new loads of a net over the
+       fanout limit from a free spare buffer within 200 um before it adds a
+       cell.
+     - the ``cells_added`` goal of the eco revision's sign-off on the new
+       base (run f13)
+   * - R17
+     - A metal-only change had no cell for antenna or capacitance repair.
+       The mask nets run from the configuration block to every link, the
+       reroutes push base nets over their limits, and the eco stage repairs
+       both with new cells.
+     - serious
+     - Every cluster holds an antenna diode and a buffer, and the
+       metal-only stage calls no repair that inserts cells.
+     - antenna check of ``meco`` and its ``base_layers`` frozen check
+       (release 1.4, not yet built)
+   * - R18
+     - One tie cell for a whole cluster would drive its 24 tied inputs, three
+       times the library's fanout limit of 8.
+     - minor
+     - A tie cell drives at most eight spare inputs, the flops' clock pins
+       counted, so a cluster has three.
+     - tie fanout of the spare check (run f13)
+   * - R19
+     - The port-register skew of release 1.2 was 0.477 ns against sign-off's
+       0.5 ns, and 23 ps is within what a new placement moves it.
+     - minor
+     - The tree stages report the skew and fail above 0.45 ns, and the
+       final report gives the routed figure.
+     - port-skew report of the tree stages and its 0.45 ns bound (run
+       f13)
+   * - R20
+     - The eco revision applies every patch in ``eco/``, so ``meco``'s
+       patches there would enter the eco revision too.
+     - minor
+     - The ``meco`` patches have a folder of their own.
+     - the ``meco`` revision's own patch folder (release 1.4, not yet built)
+   * - R21
+     - A mask on the captured valid bit also stops link 0's configuration
+       packets, which use that bit. The rule for the crossing from which a
+       mask change acts did not say what it does across the orbit's end or
+       a resynchronization.
+     - minor
+     - The mask acts on the accept of a segment word. The crossing rule
+       speaks of the words presented at the pins, and covers the orbit's end
+       and a resynchronization.
+     - ``meco`` bench cases on the mask's accept and the crossing rule
+       (release 1.4, not yet built)
+   * - R22
+     - Spare flops without dont_touch can be resized or removed by repair
+       or power recovery after the tree.
+     - minor
+     - The flops are set dont_touch once the tree is built, every spare is
+       locked after detailed placement, and the spare check runs on the final
+       database.
+     - spare check on the final database of run f13

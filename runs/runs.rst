@@ -227,3 +227,33 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - 0 (DRC), 0 (router)
      - 534,510
      - 37,065
+   * - f11
+     - 4ac2624 (working checkout, eight threads)
+     - GDS and sign-off without record: SIGNOFF FAIL, power 71.28 mW against 70.9 (goals); rebuilt and record against release 1.2's views and figures; 28 checks passed (``f11_spares.rst``)
+     - 0.115
+     - 0
+     - 0.216 slow, 0.054 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 549,410
+     - 37,101
+   * - f11 eco
+     - 4ac2624; rerun at e99a7bd in a scratch folder
+     - eco stage and final report: setup -0.121 ns, then +0.114 ns with the routed setup round; 193 cells added, none moved
+     - 0.114
+     - 0
+     - 0.209 slow, 0.054 fast
+     - 0
+     - not run
+     - not counted
+     - not counted
+   * - f12
+     - 4ac2624 (clean checkout, empty build folder)
+     - detailed route, stopped: global-route and routed databases equal to f11's byte for byte
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router)
+     - not counted
+     - not counted

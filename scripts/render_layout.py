@@ -10,6 +10,7 @@ SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 STYLE = {
     "die": (0xFFFFFF, 0x404040, 1),
     "cells": (0x5B8BD9, 0x5B8BD9, 0),
+    "spares": (0x1E9E3A, 0x0B6B22, 0),
     "srams": (0x7A7A7A, 0x303030, 0),
     "straps": (0xF2DDB0, 0xE0B860, 1),
     "pins": (0xC03030, 0xC03030, 0),
@@ -27,6 +28,7 @@ def main():
     config.read_lef_with_def = False
     config.produce_cell_outlines = True
     config.macro_resolution_mode = 1
+    config.instance_property_name = "name"
     options.lefdef_config = config
     source = db.Layout()
     source.read(def_path, options)
@@ -44,6 +46,10 @@ def main():
             continue
         kind = "srams" if inst.cell.name == SRAM else "cells"
         outline = inst.bbox()
+        # spare cells a little enlarged, so that each cluster shows at this scale
+        if str(inst.property("name") or "").startswith("spare_c"):
+            kind = "spares"
+            outline = outline.enlarged(1500, 1500)
         if not outline.empty():
             canvas.shapes(layer[kind]).insert(outline)
     for index in source.layer_indexes():
