@@ -49,6 +49,14 @@ arcs of the timing views (the clock tree was rebuilt for power, and clock
 gates were added in the link channels); it added no port and no control bit,
 and the outline, pins and layers are those of release 1.1.
 
+Release 1.3 adds spare cells and a buffer at each clock pin, and no
+function. It adds no port and no control bit, and the outline, pins and
+layers are those of release 1.2. The spares are clusters of unused gates and
+flops spread over the logic, so that a later change can be made in metal
+alone (see Implementation plan, Spare cells). The clock-pin buffers change
+the pin loads, the clock figures and the timing views (see Clock budget for
+the chip).
+
 Outline and layers
 ------------------
 
@@ -190,6 +198,11 @@ parasitics) gives these arrivals from the clock source ahead of the
      - 0.476
      - 0.466 mean
 
+In release 1.3 each clock pin drives a buffer beside it, and the tree starts
+at that buffer (see Implementation plan, Clock-pin buffers). The figures
+above are those of release 1.2, and the table at the end of the next section
+sets both releases side by side.
+
 Clock budget for the chip
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -256,15 +269,102 @@ the specification states.
 
 The pin load is the capacitance of the net behind the pin, as the clock
 report reads it from each corner's parasitics, and it is the pin capacitance
-of the Liberty views. Most of it is wire. The ``core_clk`` pin drives two
-loads, the tree's first buffer and the first delay cell of the early SRAM
-clock, the farther 784 um from the pin (Manhattan distance), and the
-``ro_clk`` pin drives its first buffer 483 um from the pin. A
-chip's timer sees that net only as a lumped load, so the delay of the chip's
-driver into it is misjudged, and the longer wire makes the block's insertion
-depend on the driver's strength. This is a known weakness of the layout. The
-cause is the wire from each clock pin to its tree, and a buffer at each clock
-pin would remove it. That change belongs to a layout release.
+of the Liberty views. In release 1.2 most of it is wire. The ``core_clk`` pin
+drives two loads, the tree's first buffer and the first delay cell of the
+early SRAM clock, the farther 784 um from the pin (Manhattan distance), and
+the ``ro_clk`` pin drives its first buffer 483 um from the pin. A chip's
+timer sees that net only as a lumped load, so the delay of the chip's driver
+into it is misjudged, and the longer wire makes the block's insertion depend
+on the driver's strength.
+
+Release 1.3 removes that weakness. An ``sg13g2_buf_16`` on ``core_clk`` and
+an ``sg13g2_buf_8`` on ``ro_clk`` sit just inside the core edge, within
+about 20 um of their pins, and drive the tree and, on ``core_clk``, the early
+SRAM clock. Each pin then drives one input over a short wire. The buffer
+moves every clock arc of the timing views, so release 1.3's views replace
+release 1.2's as a whole. The two releases compare as follows (insertion from
+an ideal edge at the pin, as above):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Clock
+     - release 1.2 (run f10)
+     - release 1.3 (run f13)
+   * - pin load at slow (pF)
+     - ``core_clk``
+     - 0.113
+     - 0.019
+   * - pin load at slow (pF)
+     - ``ro_clk``
+     - 0.095
+     - 0.011
+   * - pin-net length (um)
+     - ``core_clk``
+     - 784
+     - 22
+   * - pin-net length (um)
+     - ``ro_clk``
+     - 483
+     - 17
+   * - insertion late at slow (ns)
+     - ``core_clk``
+     - 2.443
+     - 2.504
+   * - insertion early at slow (ns)
+     - ``core_clk``
+     - 2.210
+     - 2.266
+   * - insertion late at fast (ns)
+     - ``core_clk``
+     - 1.024
+     - 1.055
+   * - insertion early at fast (ns)
+     - ``core_clk``
+     - 0.926
+     - 0.955
+   * - insertion late at slow (ns)
+     - ``ro_clk``
+     - 1.058
+     - 1.156
+   * - insertion early at slow (ns)
+     - ``ro_clk``
+     - 0.957
+     - 1.046
+   * - insertion late at fast (ns)
+     - ``ro_clk``
+     - 0.452
+     - 0.489
+   * - insertion early at fast (ns)
+     - ``ro_clk``
+     - 0.409
+     - 0.443
+   * - register arrival spread at slow (ns)
+     - ``core_clk``
+     - 0.843
+     - 0.771
+   * - register arrival spread at slow (ns)
+     - ``ro_clk``
+     - 0.088
+     - 0.141
+   * - port-register skew at slow (ns)
+     - worst of both
+     - 0.477 (``core_clk``)
+     - 0.439
+   * - SRAM clock lead at slow (ns)
+     - ``core_clk``
+     - 0.564
+     - 0.633
+
+The pin-net length is the Manhattan distance from the pin to the farthest
+load of its net. The spread is the latest less the earliest register arrival
+of the clock report, and the SRAM lead is the clock report's. The
+port-register skew is sign-off's for release 1.2 and the flow's final
+report's for release 1.3, against sign-off's limit of 0.5 ns; on release
+1.2's layout the final report read sign-off's 0.477 ns to the picosecond.
+Release 1.3's figures are those of run f13, whose sign-off has not run.
 
 Port timing
 -----------

@@ -257,3 +257,13 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - 0 (router)
      - not counted
      - not counted
+   * - f13
+     - cacba0f (clean checkout, empty build folder), eco stage at e99a7bd
+     - GDS and the base's views; no sign-off yet (``f13_first_build.rst``)
+     - 0.100
+     - 0
+     - 0.233 slow, 0.056 fast
+     - 0
+     - not run (DRC), 0 (router)
+     - 547,735
+     - 37,051

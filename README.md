@@ -36,6 +36,69 @@ is no `signoff/pending`). The own checks pass on both revisions. What
 sign-off noted without failing, and what was not checked, is listed below
 and in the run record.
 
+## Release 1.3, in progress
+
+Release 1.3 is the base of the next mask set: spare cells spread over the
+logic by a stated rule, so that a late change can be made in metal alone,
+and a buffer beside each clock pin. It changes no function. It is built and
+measured but not yet released, so release 1.2 stays the design of record.
+
+* Spare cells (see the plan, Spare cells): 58 clusters of two scan flops,
+  eight gates, a buffer, a delay cell and an antenna diode, with three tie
+  cells each (696 spares, 174 tie cells, 2.02% of the placed cells when they
+  go in), placed by `flow/spares.tcl` between the repair and detailed
+  placement, held dont_touch and locked. Every cell lies within 200 um of a
+  cluster and every register within 200 um of a free spare flop; each
+  cluster has a free sink on an ungated `core_clk` leaf within 300 um, or a
+  tap buffer of its own (8 of 58). The own spare check (`make spares`)
+  measures all of it on the final database and fails on its three bad
+  inputs.
+* Clock-pin buffers (see the plan, Clock-pin buffers): `core_clk` drives an
+  `sg13g2_buf_16` and `ro_clk` an `sg13g2_buf_8`, 15 and 14 um from their
+  pins, so the pin loads fall from 0.113 and 0.095 pF to 0.019 and 0.010 pF
+  at slow (run f11). The tree stages report the port-register skew and fail
+  above 0.45 ns.
+* Run f11, the first build (`runs/f11_spares.rst`), met timing and passed 28
+  sign-off checks, but its power was 71.28 mW against the goal of at most
+  70.9 mW: the spare flops sat on the clock root while the tree was built,
+  and the tree grew 97 buffers (1.46 mW) to reach them. The tree stage now
+  reserves sinks on the tree as built instead. Run f11's eco revision routed
+  to -0.121 ns, and the eco stage now sizes new cells after routing (+0.114
+  ns on the same base).
+* Run f13 is the first build of the final stage inputs, from a clean
+  checkout and an empty build folder (base stages at cacba0f, eco stage at
+  e99a7bd, which changes only the eco stage): setup +0.100 ns, hold
+  +0.233 ns slow and +0.056 ns fast (flow's final report), 0 router
+  violations, port-register skew 0.439 ns routed (0.363 ns at the tree
+  stage), SRAM lead 0.633 ns, 37,051 placed cells and 870 spare and tie
+  cells, the own spare check passed (farthest cell 175.9 um, register
+  164.3 um, reserved sink 261.2 um). Its base views are committed
+  (`runs/f13_first_build.rst`).
+* The flow's power estimate (typical, routed parasitics, run f11's
+  activity) reads 69.4 mW for run f13 against 70.4 mW for run f11, whose
+  sign-off measured 71.28 mW, so run f13 should come to about 70.3 mW
+  against the goal of 70.9 mW. That is an estimate, not a sign-off figure.
+* Not yet done: sign-off of run f13, the release build from a clean checkout and an empty
+  build folder at a commit with f13's stage inputs, reproducing f13 byte
+  for byte, then `make record` and `make release`. Release 1.3 has no
+  sign-off verdict yet.
+
+Weak in release 1.3's build so far:
+
+* the port-register skew of run f13 is 0.439 ns routed against sign-off's
+  0.5 ns, while the tree stage's estimate read 0.363 ns: the 0.45 ns bound
+  at the tree stage does not bound the routed figure;
+* the antenna repair at global route loads long nets with diodes (setup
+  -1.651 ns after it in run f13, -0.828 ns in f11); a timing repair after
+  it stopped with EST-0104, so the post-route stage repairs those paths;
+* the eco stage takes only its fanout buffers from spare buffers, not the
+  buffers of its setup repair (2 in runs f11 and f10);
+* the tree stage's tap search and the spare stage's seeding repeat a few
+  lines of shape (`duplicates`), and the eco stage's new post-route round
+  repeats the hold and release of base cells of its placed round; they were
+  left as written, since changing a stage now would change the inputs that
+  the release build must reproduce.
+
 ## Releases
 
 | Release | Commit | What changed | Verdicts |
@@ -220,11 +283,12 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/tsm.toml --only lock,design,bench,mutants,coverage`, then the flow through global placement with the constraint, floorplan and early sign-off checks |
+| `make ci` | the test command: `signoff run signoff/tsm.toml --only lock,design,bench,mutants,coverage`, then the flow through detailed placement with the spare cells, and the constraint, floorplan and early sign-off checks on it |
 | `make report` | synthesis through detailed placement, reports and layout picture |
 | `make signoff` | every stage to GDS, then `signoff run signoff/tsm.toml` and the own checks, then the same for the eco revision (`make eco-signoff`) |
 | `make eco-signoff` | the eco stage on the routed base, its views, the cell count, `signoff run signoff/tsm.toml -D variant=eco` and the own checks on it |
-| `make own-checks` | scan shift simulation, four-state simulation, clock report, cell count, boundary timing of the committed views, abstract against the GDS |
+| `make own-checks` | scan shift simulation, four-state simulation, clock report, cell count, spare cells, boundary timing of the committed views, abstract against the GDS |
+| `make own-checks-bad` | each own check on its bad inputs, which it must fail |
 | `make record` | `make signoff` with `--record`: both revisions' figures go to `runs/signoff.csv` |
 | `make release` | once that record is committed: the views of both revisions, then `signoff run --release` on both |
 | `make handoff`, `make handoff-eco` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC and pin order of each revision, in its build folder |
