@@ -97,8 +97,21 @@ whose sign-off measured 71.28 mW. If the offset between estimate and
 sign-off holds, this run's power is about 70.3 mW against the goal of at
 most 70.9 mW. That is an estimate, not a measurement.
 
+The eco revision
+----------------
+
+The eco stage at e99a7bd on this base: count plus one from links 5 and 7,
+193 cells of the change and its electrical round (2 drivers over a limit
+after routing, 4 nets routed again), 196 added as the stage counts them,
+none moved, no spare buffer used. The routed change read -0.020 ns, and the
+new setup round, which sizes only new cells, left it there: the worst path
+is a base path, link 6's SRAM read to ``u_link[6].u_read.slot1_word[22]``,
+disturbed by the eco's reroute, which sizing new cells cannot reach. Final
+report: setup -0.020 ns, hold +0.228 ns slow and +0.056 ns fast. The eco
+revision's views of this run are therefore not committed; ``handoff/eco``
+still holds release 1.2's.
+
 What did not run
 ----------------
 
-Sign-off of this run; the eco stage and the eco revision's views of this
-run (started at e99a7bd as this record was written); the release build.
+Sign-off of either revision of this run, and the release build.

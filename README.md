@@ -78,6 +78,11 @@ measured but not yet released, so release 1.2 stays the design of record.
   activity) reads 69.4 mW for run f13 against 70.4 mW for run f11, whose
   sign-off measured 71.28 mW, so run f13 should come to about 70.3 mW
   against the goal of 70.9 mW. That is an estimate, not a sign-off figure.
+* Run f13's eco revision misses setup by 0.020 ns (link 6's SRAM read path,
+  a base path that the eco's reroute disturbed; the eco stage's setup round
+  sizes only new cells) and has 196 cells added against the limit of 200.
+  Its views are not committed, and the eco stage needs a fix before the
+  release build.
 * Not yet done: sign-off of run f13, the release build from a clean checkout and an empty
   build folder at a commit with f13's stage inputs, reproducing f13 byte
   for byte, then `make record` and `make release`. Release 1.3 has no
