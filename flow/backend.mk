@@ -15,7 +15,8 @@ GLOBAL_ROUTE_INPUTS = $(BACKEND) flow/global_route.tcl $(BUILD)/4_3_cts_repair.o
 ROUTE_INPUTS = $(BACKEND) flow/route.tcl $(BUILD)/5_1_global_route.odb
 ROUTE_EXTRACT_INPUTS = $(COMMON) flow/extract.tcl $(BUILD)/5_2_route.odb
 ECO_TIMING_INPUTS = $(BACKEND) flow/eco_timing.tcl $(BUILD)/5_2_route.odb $(BUILD)/5_2_route_slow.spef $(BUILD)/5_2_route_fast.spef
-FINISH_INPUTS = $(BACKEND) flow/finish.tcl $(BUILD)/5_3_eco_timing.odb
+ELECTRICAL_INPUTS = $(BACKEND) flow/electrical.tcl flow/extract.tcl $(BUILD)/5_3_eco_timing.odb
+FINISH_INPUTS = $(BACKEND) flow/finish.tcl $(BUILD)/5_4_electrical.odb
 FINAL_EXTRACT_INPUTS = $(COMMON) flow/extract.tcl $(BUILD)/6_final.odb
 FINAL_REPORT_INPUTS = $(BACKEND) flow/final_report.tcl $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef
 GDS_INPUTS = flow/gds.py $(BUILD)/6_final.def $(GDS_LEFS) $(GDS_CELLS)
@@ -25,7 +26,7 @@ $(BUILD)/layout_final.png: $(BUILD)/6_final.def scripts/render_layout.py
 	$(PYTHON) scripts/render_layout.py $< $@ $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-.PHONY: cts sram_clock cts_repair global_route route eco_timing finish final_report gds signoff
+.PHONY: cts sram_clock cts_repair global_route route eco_timing electrical finish final_report gds signoff
 
 cts: $(BUILD)/4_1_cts.odb
 sram_clock: $(BUILD)/4_2_sram_clock.odb
@@ -33,6 +34,7 @@ cts_repair: $(BUILD)/4_3_cts_repair.odb
 global_route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_2_route.odb
 eco_timing: $(BUILD)/5_3_eco_timing.odb
+electrical: $(BUILD)/5_4_electrical.odb
 finish: $(BUILD)/6_final.odb
 final_report: $(BUILD)/reports/final_report.txt
 gds: $(BUILD)/6_final.gds
@@ -52,6 +54,8 @@ $(HASHES)/route_extract: $(ROUTE_EXTRACT_INPUTS) FORCE
 	$(call content_hash,$(ROUTE_EXTRACT_INPUTS))
 $(HASHES)/eco_timing: $(ECO_TIMING_INPUTS) FORCE
 	$(call content_hash,$(ECO_TIMING_INPUTS))
+$(HASHES)/electrical: $(ELECTRICAL_INPUTS) FORCE
+	$(call content_hash,$(ELECTRICAL_INPUTS))
 $(HASHES)/finish: $(FINISH_INPUTS) FORCE
 	$(call content_hash,$(FINISH_INPUTS))
 $(HASHES)/final_extract: $(FINAL_EXTRACT_INPUTS) FORCE
@@ -90,6 +94,8 @@ $(ROUTE_SPEFS) &: $(HASHES)/route_extract
 
 $(BUILD)/5_3_eco_timing.odb: $(HASHES)/eco_timing
 	$(call openroad_stage,5_3_eco_timing,flow/eco_timing.tcl)
+$(BUILD)/5_4_electrical.odb: $(HASHES)/electrical
+	$(call openroad_stage,5_4_electrical,flow/electrical.tcl)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(HASHES)/finish
 	$(call openroad_stage,6_finish,flow/finish.tcl)

@@ -687,6 +687,22 @@ set touched [route_changed_nets $signatures ""]
 # base nets that the router moved aside for the new wires can grow past their driver's limit (in run f07
 # one read-data net grew from 274 to 302 fF, against 300); each such net gets a strong buffer after its
 # driver, which the frozen logic allows, and the nets that this splits are routed again
+# the flow's buffer_violators puts a buffer at the driver cell's origin, which for an SRAM output is the
+# macro's corner (in run f13's base a buffer of a read word landed 513 um from its pin); here the buffer
+# goes to the driver's pin
+proc eco_buffer_violators {check} {
+  set inserted 0
+  foreach pin [violator_drivers $check] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+    regexp {/([^/]+)$} $pin -> pin_name
+    lassign [iterm_center [$inst findITerm $pin_name]] x y
+    incr inserted
+    insert_buffer -net [get_nets -of_objects [get_pins $pin]] -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+      -buffer_name eco_${check}_buffer$inserted -net_name eco_${check}_net$inserted
+  }
+  puts "buffered $inserted nets of $check violations at their driver pins"
+}
+
 set routed $build/6_eco_routed.odb
 write_db $routed
 exec env DB=$routed SPEF=$build/6_eco_routed.spef BUILD=$build openroad -exit -no_init flow/extract.tcl \
@@ -709,8 +725,8 @@ if {$electrical} {
     }
   }
   set before [llength [$block getInsts]]
-  buffer_violators max_capacitance
-  buffer_violators max_slew
+  eco_buffer_violators max_capacitance
+  eco_buffer_violators max_slew
   incr cell_count [expr {[llength [$block getInsts]] - $before}]
   foreach inst $held {
     $inst setPlacementStatus LOCKED

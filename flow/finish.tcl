@@ -6,7 +6,7 @@ set build $::env(BUILD)
 set reports $build/reports
 set_thread_count $thread_count
 read_corner_views
-read_db $build/5_3_eco_timing.odb
+read_db $build/5_4_electrical.odb
 set block [ord::get_db_block]
 
 # a net named like an instance breaks a netlist reader, so such nets take a suffix
