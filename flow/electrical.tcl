@@ -3,7 +3,7 @@ source flow/common.tcl
 source flow/backend.tcl
 
 # Post-route electrical stage: the drivers that are still over a capacitance or slew limit on the extracted
-# post-route database get a buffer at their output pin, or, where the net's only load is a buffer that stands
+# post-route database, or within 3% of a standard cell's capacitance limit, get a buffer at their output pin, or, where the net's only load is a buffer that stands
 # far from the driver, that buffer moves beside the driver's pin. In run f13 the post-route stage left two:
 # the stage's buffers go to the driver cell's origin, which for an SRAM output is the macro's corner, so a
 # buffer of link 6's read word 22 sat 513 um from its pin (99 fF against the pin's 64 fF), and a delay cell
@@ -52,9 +52,54 @@ proc extract_state {name} {
   read_corner_spefs $spef {slow fast}
 }
 
+# the capacitance limit of each standard-cell output pin at slow, read from its Liberty text
+proc read_cap_limits {file} {
+  set limits [dict create]
+  set handle [open $file]
+  set cell ""
+  set pin ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^)" ]+)"?\s*\)} $line -> cell]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^)" ]+)"?\s*\)} $line -> pin]} {
+      continue
+    } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set limits $cell/$pin $value
+    }
+  }
+  close $handle
+  if {![dict size $limits]} {
+    error "no max_capacitance read from $file"
+  }
+  return $limits
+}
+set cap_limits [read_cap_limits [lindex $slow_libs 0]]
+
+# drivers of standard cells whose net at slow is above a fraction of their limit: in run f14 the timer in
+# this stage took 300.08 fF against a limit of 300 as met, and sign-off's electrical check read 300.1 fF
+# as over, so the stage mends every driver within 3% of its limit
+set cap_fraction 0.97
+proc near_limit_drivers {} {
+  set scene [sta::find_scene slow]
+  set drivers {}
+  foreach net [get_nets *] {
+    set cap [expr {1e12 * [sta::Net_capacitance $net $scene max]}]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {[llength [get_property $pin clocks]]} {
+        continue
+      }
+      set key [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+      if {[dict exists $::cap_limits $key] && $cap > $::cap_fraction * [dict get $::cap_limits $key]} {
+        lappend drivers [get_full_name $pin]
+      }
+    }
+  }
+  return $drivers
+}
+
 proc electrical_drivers {} {
   set drivers {}
-  foreach pin [concat [violator_drivers max_capacitance] [violator_drivers max_slew]] {
+  foreach pin [concat [violator_drivers max_capacitance] [violator_drivers max_slew] [near_limit_drivers]] {
     if {$pin ni $drivers} {
       lappend drivers $pin
     }
@@ -82,11 +127,12 @@ proc log_summary {line} {
   close $handle
 }
 
-# the signal loads of a net, antenna diodes aside
+# the signal loads of a net, antenna diodes and scan inputs aside
 proc signal_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"
+        && [[$iterm getMTerm] getName] ni {SCD SCE}} {
       lappend loads $iterm
     }
   }
@@ -115,9 +161,17 @@ proc mend_driver {pin round} {
       return $load
     }
   }
+  # the buffer takes the data loads; a scan input stays on the driver, so that shift hold does not change
   incr ::buffer_count
   set name electrical_buffer${round}_$::buffer_count
-  insert_buffer -net [get_nets -of_objects [get_pins $pin]] -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+  if {![llength $loads]} {
+    error "$pin is over a limit and drives only scan inputs"
+  }
+  set load_pins {}
+  foreach load $loads {
+    lappend load_pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+  }
+  insert_buffer -load_pins $load_pins -buffer_cell sg13g2_buf_16 -location [list $x $y] \
     -buffer_name $name -net_name electrical_net${round}_$::buffer_count
   log_summary [format "round %d: %s at the pin of %s, %d loads behind it" $round $name $pin [llength $loads]]
   return [$::block findInst $name]

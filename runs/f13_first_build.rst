@@ -111,7 +111,32 @@ report: setup -0.020 ns, hold +0.228 ns slow and +0.056 ns fast. The eco
 revision's views of this run are therefore not committed; ``handoff/eco``
 still holds release 1.2's.
 
+Sign-off of the base
+--------------------
+
+``signoff run signoff/tsm.toml`` on this run's base, in its checkout at
+40fce89 (the same sign-off configuration as cacba0f): SIGNOFF FAIL at
+``electrical``. Two drivers were over a capacitance limit at every corner
+and mode: the SRAM pin ``u_link[6].u_sram.u_macro/B_DOUT[22]`` with 99.29 fF
+at slow (at most 64) and the hold delay cell ``wire15975`` with 316 fF
+(at most 300). Both were left by the post-route stage: its buffers go to
+the driver cell's origin, so the buffer behind the SRAM pin stood at the
+macro's corner, 513 um from the pin, and the delay cell drove loads 800 um
+away. The checks up to ``lvs`` passed (the rebuilt views, bench,
+coverage, structure, placement, crossings, grid, antenna, parasitics,
+slack, corners, macros, equivalence, routing, IR and LVS); the run was
+stopped during DRC, before power, once run f14 had taken its place.
+
+The same two drivers were what the eco stage's electrical round buffered
+on this base: its buffer behind the SRAM pin, again placed at the macro's
+corner and legalized 282 um away, put a second ``sg13g2_buf_16`` stage and a
+long wire on link 6's read word, and that is the -0.020 ns above, not a
+disturbance of the reroute. The post-route electrical stage ``5_4_electrical``
+(commit aea3041) and the eco stage's buffers at the driver pin are the fix;
+run f14 carries this run's base on from there.
+
 What did not run
 ----------------
 
-Sign-off of either revision of this run, and the release build.
+DRC and power of this run's base, sign-off of its eco revision, and a
+release build of it.
