@@ -292,7 +292,7 @@ an ideal edge at the pin, as above):
    * - Figure
      - Clock
      - release 1.2 (run f10)
-     - release 1.3 (run f13)
+     - release 1.3 (run f14)
    * - pin load at slow (pF)
      - ``core_clk``
      - 0.113
@@ -300,7 +300,7 @@ an ideal edge at the pin, as above):
    * - pin load at slow (pF)
      - ``ro_clk``
      - 0.095
-     - 0.011
+     - 0.010
    * - pin-net length (um)
      - ``core_clk``
      - 784
@@ -312,15 +312,15 @@ an ideal edge at the pin, as above):
    * - insertion late at slow (ns)
      - ``core_clk``
      - 2.443
-     - 2.504
+     - 2.505
    * - insertion early at slow (ns)
      - ``core_clk``
      - 2.210
-     - 2.266
+     - 2.267
    * - insertion late at fast (ns)
      - ``core_clk``
      - 1.024
-     - 1.055
+     - 1.056
    * - insertion early at fast (ns)
      - ``core_clk``
      - 0.926
@@ -340,11 +340,11 @@ an ideal edge at the pin, as above):
    * - insertion early at fast (ns)
      - ``ro_clk``
      - 0.409
-     - 0.443
+     - 0.442
    * - register arrival spread at slow (ns)
      - ``core_clk``
      - 0.843
-     - 0.771
+     - 0.779
    * - register arrival spread at slow (ns)
      - ``ro_clk``
      - 0.088
@@ -352,11 +352,11 @@ an ideal edge at the pin, as above):
    * - port-register skew at slow (ns)
      - worst of both
      - 0.477 (``core_clk``)
-     - 0.439
+     - 0.445
    * - SRAM clock lead at slow (ns)
      - ``core_clk``
      - 0.564
-     - 0.633
+     - 0.635
 
 The pin-net length is the Manhattan distance from the pin to the farthest
 load of its net. The spread is the latest less the earliest register arrival
@@ -364,7 +364,8 @@ of the clock report, and the SRAM lead is the clock report's. The
 port-register skew is sign-off's for release 1.2 and the flow's final
 report's for release 1.3, against sign-off's limit of 0.5 ns; on release
 1.2's layout the final report read sign-off's 0.477 ns to the picosecond.
-Release 1.3's figures are those of run f13, whose sign-off has not run.
+Release 1.3's figures are those of run f14, the first build of its final
+stage inputs; sign-off's own port-register skew of that run is in its record.
 
 Port timing
 -----------

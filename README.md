@@ -65,34 +65,40 @@ measured but not yet released, so release 1.2 stays the design of record.
   reserves sinks on the tree as built instead. Run f11's eco revision routed
   to -0.121 ns, and the eco stage now sizes new cells after routing (+0.114
   ns on the same base).
-* Run f13 is the first build of the final stage inputs, from a clean
-  checkout and an empty build folder (base stages at cacba0f, eco stage at
-  e99a7bd, which changes only the eco stage): setup +0.100 ns, hold
-  +0.233 ns slow and +0.056 ns fast (flow's final report), 0 router
-  violations, port-register skew 0.439 ns routed (0.363 ns at the tree
-  stage), SRAM lead 0.633 ns, 37,051 placed cells and 870 spare and tie
-  cells, the own spare check passed (farthest cell 175.9 um, register
-  164.3 um, reserved sink 261.2 um). Its base views are committed
-  (`runs/f13_first_build.rst`).
-* The flow's power estimate (typical, routed parasitics, run f11's
-  activity) reads 69.4 mW for run f13 against 70.4 mW for run f11, whose
-  sign-off measured 71.28 mW, so run f13 should come to about 70.3 mW
-  against the goal of 70.9 mW. That is an estimate, not a sign-off figure.
-* Run f13's eco revision misses setup by 0.020 ns (link 6's SRAM read path,
-  a base path that the eco's reroute disturbed; the eco stage's setup round
-  sizes only new cells) and has 196 cells added against the limit of 200.
-  Its views are not committed, and the eco stage needs a fix before the
-  release build.
-* Not yet done: sign-off of run f13, the release build from a clean checkout and an empty
-  build folder at a commit with f13's stage inputs, reproducing f13 byte
-  for byte, then `make record` and `make release`. Release 1.3 has no
-  sign-off verdict yet.
+* Run f13, the first build from a clean checkout and an empty build folder
+  (base stages at cacba0f), met timing (+0.100 ns) but failed sign-off's
+  electrical check on two drivers that the post-route stage had left over a
+  capacitance limit: its buffers go to the driver cell's origin, so the
+  buffer behind an SRAM read pin stood at the macro's corner, 513 um from
+  the pin (`runs/f13_first_build.rst`). The same two drivers cost run f13's
+  eco revision its setup (-0.020 ns).
+* A post-route electrical stage, `5_4_electrical` (`flow/electrical.tcl`),
+  now mends every driver over a capacitance or slew limit, or within 3% of a
+  standard cell's capacitance limit, with a buffer at its pin or by moving
+  its lone far buffer beside it, and the eco stage's electrical round buffers
+  at the driver pin.
+* Run f14 is the first build of the final stage inputs (9649aa4): run f13's
+  base carried on by make from `5_4_electrical`, then the eco revision
+  (`runs/f14_first_build.rst`). Base: setup +0.126 ns, hold +0.233 ns slow
+  and +0.056 ns fast (flow's final report), port-register skew 0.445 ns
+  routed, SRAM lead 0.635 ns, pin loads 0.019 and 0.010 pF at slow, 37,055
+  placed cells, 696 spares (1.88% of them) and 174 tie cells, the own checks passed
+  (spares: farthest cell 175.9 um, register 164.3 um, reserved sink
+  261.2 um). Sign-off's power of run f14 is 70.29 mW against the goal of
+  at most 70.9 mW (release 1.2: 69.96 mW). Its base views are committed.
+* Run f15, the release build, from a clean checkout of 9649aa4 and an empty
+  build folder, is to reproduce run f14 byte for byte, and then to go
+  through `make record` and `make release`.
 
 Weak in release 1.3's build so far:
 
-* the port-register skew of run f13 is 0.439 ns routed against sign-off's
+* the port-register skew of run f14 is 0.445 ns routed against sign-off's
   0.5 ns, while the tree stage's estimate read 0.363 ns: the 0.45 ns bound
   at the tree stage does not bound the routed figure;
+* the flow's timer and sign-off differ at the last tenth of a femtofarad
+  (300.08 against 300.1 fF on one net of run f14's first pass), which the
+  electrical stage covers with a 3% margin on standard-cell capacitance
+  limits, and on no other limit;
 * the antenna repair at global route loads long nets with diodes (setup
   -1.651 ns after it in run f13, -0.828 ns in f11); a timing repair after
   it stopped with EST-0104, so the post-route stage repairs those paths;
@@ -100,9 +106,10 @@ Weak in release 1.3's build so far:
   buffers of its setup repair (2 in runs f11 and f10);
 * the tree stage's tap search and the spare stage's seeding repeat a few
   lines of shape (`duplicates`), and the eco stage's new post-route round
-  repeats the hold and release of base cells of its placed round; they were
-  left as written, since changing a stage now would change the inputs that
-  the release build must reproduce.
+  repeats the hold and release of base cells of its placed round, and the
+  electrical stage repeats the reroute and the slack report of the
+  post-route stage; they were left as written, since changing a stage now
+  would change the inputs that the release build must reproduce.
 
 ## Releases
 
