@@ -259,7 +259,7 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - not counted
    * - f13
      - cacba0f (clean checkout, empty build folder), eco stage at e99a7bd
-     - GDS and the base's views; no sign-off yet (``f13_first_build.rst``)
+     - GDS and the base's views; sign-off of the base stopped in DRC after electrical had failed on two drivers over a capacitance limit (``f13_first_build.rst``)
      - 0.100
      - 0
      - 0.233 slow, 0.056 fast
@@ -267,3 +267,13 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - not run (DRC), 0 (router)
      - 547,735
      - 37,051
+   * - f14
+     - 9649aa4 (clean checkout; run f13's build folder carried on from the electrical stage)
+     - GDS, views and sign-off of both revisions (``f14_first_build.rst``)
+     - 0.126
+     - 0
+     - 0.233 slow, 0.056 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 547,916
+     - 37,055
