@@ -201,8 +201,8 @@ run.
        build reproduces that layout byte for byte. Commits between the two
        add only views and records, which no stage reads.
      - the release record, which names the build commit and shows DEF and
-       netlist equal to those of the first build, run f13 (release build to
-       come)
+       netlist of the release build, run f15, equal to those of the first
+       build, run f14
    * - R16
      - The eco revision added 193 of its 200 cells on release 1.2's base,
        and a base that is placed again can need more repair buffers.
@@ -211,7 +211,7 @@ run.
        fanout limit from a free spare buffer within 200 um before it adds a
        cell.
      - the ``cells_added`` goal of the eco revision's sign-off on the new
-       base (run f13)
+       base (runs f14 and f15)
    * - R17
      - A metal-only change had no cell for antenna or capacitance repair.
        The mask nets run from the configuration block to every link, the
@@ -228,15 +228,15 @@ run.
      - minor
      - A tie cell drives at most eight spare inputs, the flops' clock pins
        counted, so a cluster has three.
-     - tie fanout of the spare check (run f13)
+     - tie fanout of the spare check (runs f14 and f15)
    * - R19
      - The port-register skew of release 1.2 was 0.477 ns against sign-off's
        0.5 ns, and 23 ps is within what a new placement moves it.
      - minor
      - The tree stages report the skew and fail above 0.45 ns, and the
        final report gives the routed figure.
-     - port-skew report of the tree stages and its 0.45 ns bound (run
-       f13)
+     - port-skew report of the tree stages and its 0.45 ns bound (runs
+       f13 to f15)
    * - R20
      - The eco revision applies every patch in ``eco/``, so ``meco``'s
        patches there would enter the eco revision too.
@@ -261,4 +261,4 @@ run.
      - The flops are set dont_touch once the tree is built, every spare is
        locked after detailed placement, and the spare check runs on the final
        database.
-     - spare check on the final database of run f13
+     - spare check on the final database of runs f14 and f15

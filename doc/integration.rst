@@ -292,7 +292,7 @@ an ideal edge at the pin, as above):
    * - Figure
      - Clock
      - release 1.2 (run f10)
-     - release 1.3 (run f14)
+     - release 1.3 (runs f14, f15)
    * - pin load at slow (pF)
      - ``core_clk``
      - 0.113
@@ -364,8 +364,9 @@ of the clock report, and the SRAM lead is the clock report's. The
 port-register skew is sign-off's for release 1.2 and the flow's final
 report's for release 1.3, against sign-off's limit of 0.5 ns; on release
 1.2's layout the final report read sign-off's 0.477 ns to the picosecond.
-Release 1.3's figures are those of run f14, the first build of its final
-stage inputs; sign-off's own port-register skew of that run is in its record.
+Release 1.3's figures are those of runs f14 and f15, its first and release
+builds, which are the same layout; sign-off's port-register skew of it is
+0.445 ns, equal to the final report's.
 
 Port timing
 -----------

@@ -277,3 +277,13 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - 0 (DRC), 0 (router)
      - 547,916
      - 37,055
+   * - f15
+     - 9649aa4 (clean checkout, empty build folder); release runs at f6a2a43
+     - GDS and views of both revisions, equal to run f14's; release runs (``f15_release.rst``)
+     - 0.126
+     - 0
+     - 0.233 slow, 0.056 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 547,916
+     - 37,055
