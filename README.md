@@ -10,38 +10,32 @@ outline on its own 100 MHz clock. Two revisions ship: the base, and `eco`,
 which keeps late segments under control bit `late_enable` and is built by a
 scripted change on the routed base database.
 
-<img src="runs/f09_routed_layout.png" width="420" alt="routed layout of runs f09 and f10, which are the same: SRAMs, placed cells, TopMetal1 wires and pin rows">
+<img src="runs/f14_routed_layout.png" width="420" alt="routed layout of runs f14 and f15, which are the same: SRAMs, placed cells, spare clusters in green, TopMetal1 wires and pin rows">
 
-Release 1.2 is run f10 (`runs/f10_release.rst`). Every stage of the base was
-built by make from a clean checkout of commit ff73f7e, the eco stage and the
-views of both revisions at fd719f1, whose base stage inputs are the same.
-The record's sign-off ran at f8faa61 (base) and 3f3d93f (eco revision),
-which add only the committed views, and the release runs at 5f23514. Release 1.2 lowers the power
-of the workload run from 78.83 mW (release 1.0) to 69.96 mW, 11.3% less,
-against a goal of at most 70.9 mW that sign-off judges
-(`signoff/tsm_base.toml`). For that it changes the RTL (clock gates on the
-link channels' captured words, stored word fields and crossing counters; see
-the plan, RTL freeze), the clock tree and the post-tree repair; the eco
-revision's RTL patch now names the sources that its netlist change uses (see
-the plan, Late-segment provision). The outline and the pins are those of
-release 1.1: die 2,109.12 x 1,693.44 um. Run f10's base is the same layout as
-run f09's, DEF and netlist byte for byte, and the same picture.
+Release 1.3 is the design of record: the base of the next mask set, with
+spare cells spread over the logic by a stated rule, so that a late change can
+be made in metal alone, and a buffer beside each clock pin. It changes no
+function. Its stage inputs are those of commit 9649aa4. The first build, run
+f14 (`runs/f14_first_build.rst`), made the committed views and the record
+(`runs/signoff.csv`, commit d8af0a4); the release build, run f15
+(`runs/f15_release.rst`), from a clean checkout of 9649aa4 and an empty
+build folder, reproduced run f14's DEF and netlist of both revisions byte
+for byte, and the release runs passed in it at f6a2a43. The outline
+and the pins are those of releases 1.1 and 1.2: die 2,109.12 x 1,693.44 um.
 
 **Both revisions are signed off.** The sign-off command's verdict under the
 release bars (`signoff run signoff/tsm.toml --release`) is SIGNOFF PASS for
-the base (`tsm`, 31 checks passed, the power goal among them) and
-for the eco revision (`tsm-eco`, 32 checks passed), with the
+the base (`tsm`, 31 checks passed, the power goal among them:
+70.29 mW against at most 70.9 mW) and for the eco revision (`tsm-eco`,
+32 checks passed, 193 cells added against at most 200), with the
 committed views found equal to the ones built, and no item pending (there
-is no `signoff/pending`). The own checks pass on both revisions. What
-sign-off noted without failing, and what was not checked, is listed below
-and in the run record.
+is no `signoff/pending`). The own checks pass on both revisions, the spare
+check among them. What sign-off noted without failing, and what was not
+checked, is listed below and in the run records.
 
-## Release 1.3, in progress
+## Release 1.3
 
-Release 1.3 is the base of the next mask set: spare cells spread over the
-logic by a stated rule, so that a late change can be made in metal alone,
-and a buffer beside each clock pin. It changes no function. It is built and
-measured but not yet released, so release 1.2 stays the design of record.
+What release 1.3 adds to release 1.2, and how it was reached:
 
 * Spare cells (see the plan, Spare cells): 58 clusters of two scan flops,
   eight gates, a buffer, a delay cell and an antenna diode, with three tie
@@ -86,11 +80,13 @@ measured but not yet released, so release 1.2 stays the design of record.
   (spares: farthest cell 175.9 um, register 164.3 um, reserved sink
   261.2 um). Sign-off's power of run f14 is 70.29 mW against the goal of
   at most 70.9 mW (release 1.2: 69.96 mW). Its base views are committed.
-* Run f15, the release build, from a clean checkout of 9649aa4 and an empty
-  build folder, is to reproduce run f14 byte for byte, and then to go
-  through `make record` and `make release`.
+* Run f15, the release build (`runs/f15_release.rst`), from a clean checkout
+  of 9649aa4 and an empty build folder, built every stage of both revisions
+  with make at eight threads; its DEF and netlist of each revision equal run
+  f14's byte for byte, and so do its views. The release runs passed in it
+  (above).
 
-Weak in release 1.3's build so far:
+Weak in release 1.3:
 
 * the port-register skew of run f14 is 0.445 ns routed against sign-off's
   0.5 ns, while the tree stage's estimate read 0.363 ns: the 0.45 ns bound
@@ -102,14 +98,26 @@ Weak in release 1.3's build so far:
 * the antenna repair at global route loads long nets with diodes (setup
   -1.651 ns after it in run f13, -0.828 ns in f11); a timing repair after
   it stopped with EST-0104, so the post-route stage repairs those paths;
-* the eco stage takes only its fanout buffers from spare buffers, not the
-  buffers of its setup repair (2 in runs f11 and f10);
+* the eco stage takes only its fanout buffers from spare buffers (none were
+  needed on run f14's base), not the buffers of its setup repair at
+  placement (2 on run f14's base, as in runs f11 and f10) or of its
+  electrical round;
+* the power goal is met by 0.61 mW (0.9%), against 0.94 mW in release 1.2;
+  the clock-pin buffers and tap buffers cost 0.13 mW of clock network;
+* the eco revision's layout picture (`build/tsm_eco/layout_final.png`) is
+  made by a rule that takes the eco stage's DEF as old, so a rerun of the eco
+  stage leaves the picture of its first run: run f14's was of its first
+  pass; the sign-off inputs are not affected;
+* the electrical stage moved one buffer of the post-route stage 545 um to
+  the SRAM pin that it serves; the post-route stage still places its
+  buffers at the driver cell's origin, and other SRAM read buffers may stand
+  far from their pins within their limits;
 * the tree stage's tap search and the spare stage's seeding repeat a few
   lines of shape (`duplicates`), and the eco stage's new post-route round
   repeats the hold and release of base cells of its placed round, and the
   electrical stage repeats the reroute and the slack report of the
-  post-route stage; they were left as written, since changing a stage now
-  would change the inputs that the release build must reproduce.
+  post-route stage; they were left as written in release 1.3, whose stage
+  inputs were fixed before its builds, for a later release to fold together.
 
 ## Releases
 
@@ -118,27 +126,35 @@ Weak in release 1.3's build so far:
 | 1.0 | 91edf1a; run f06, sign-off at 932386d | first release of both revisions | SIGNOFF PASS `tsm` (31 checks) and `tsm-eco` (32 checks) under `--release` |
 | 1.1 | e1b51fc, where both release runs passed (their records are committed at 30ed164); run f07 | hand-off views committed and held to the layout (`rebuilt`, boundary timing, abstract); timing views with the block's on-chip variation; clock budget for the chip; congestion report under the build folder; the eco stage buffers base nets that its routing pushes past a limit | SIGNOFF PASS `tsm` (31 checks) and `tsm-eco` (32 checks) under `--release` |
 | 1.2 | 5f23514, where both release runs passed (their records are committed at 19277dc); run f10 | power 78.83 to 69.96 mW on the workload run: clock gates in the link channels (RTL), a clock tree of sized buffers without balancing loads, power recovery after the tree; power goal in the sign-off configuration; the eco patch names the netlist change's count source and close cycle | SIGNOFF PASS `tsm` (31 checks, goal `power_mw` <= 70.9 passed) and `tsm-eco` (32 checks) under `--release` |
+| 1.3 | f6a2a43, where both release runs passed (their records are committed at 50550cd); runs f14 (first build, record) and f15 (release build) | spare cells by a stated rule (58 clusters, 696 spares, 174 tie cells) with an own spare check; a buffer at each clock pin; reserved clock sinks for the spare flops; a post-route electrical stage; the eco stage buffers at the driver pin | SIGNOFF PASS `tsm` (31 checks, goal `power_mw` <= 70.9 passed at 70.29) and `tsm-eco` (32 checks, 193 cells added) under `--release` |
 
 Each release rebuilds from its commit with `make record` (whose figures the
 release's `runs/signoff.csv` holds) and `make release`. The layouts of
-releases 1.0, 1.1 and 1.2 differ. Release 1.2's base was built twice from
-clean checkouts at eight threads (runs f09 and f10) and came out the same,
-byte for byte; the figures below are those of run f10.
+releases 1.0, 1.1, 1.2 and 1.3 differ. Release 1.2's base was built twice
+from clean checkouts at eight threads (runs f09 and f10), and so were both
+revisions of release 1.3 (run f13 carried on as run f14, and run f15); each
+pair came out the same, byte for byte. The figures below are those of
+release 1.3 (runs f14 and f15).
 
-## Power (release 1.2)
+## Power
 
 Sign-off's power check, typical corner, `func`, the workload run of the
 bench, whole, in mW:
 
-| Group | Release 1.0 (run f06) | Release 1.2 (run f10) |
-|---|---|---|
-| SRAM macros | 32.42 | 32.06 |
-| clock network | 14.80 | 9.58 |
-| sequential | 17.29 | 15.38 |
-| combinational | 14.32 | 12.94 |
-| leakage | 0.01 | 0.01 |
-| total `power_mw` | 78.83 | 69.96 |
-| eco revision | 78.95 | 70.06 |
+| Group | Release 1.0 (run f06) | Release 1.2 (run f10) | Release 1.3 (runs f14, f15) |
+|---|---|---|---|
+| SRAM macros | 32.42 | 32.06 | 32.06 |
+| clock network | 14.80 | 9.58 | 9.71 |
+| sequential | 17.29 | 15.38 | 15.43 |
+| combinational | 14.32 | 12.94 | 13.09 |
+| leakage | 0.01 | 0.01 | 0.01 |
+| total `power_mw` | 78.83 | 69.96 | 70.29 |
+| eco revision | 78.95 | 70.06 | 70.40 |
+
+Release 1.3 costs 0.33 mW over release 1.2: the clock network 0.13 mW
+(whose new cells are the clock-pin buffers and the tap buffers of the spare
+clusters), the readout pipe's hold delay cells 0.11 mW, and the rest spread
+over the units (`runs/f14_power_breakdown.txt`). The spares do not switch.
 
 Where the power went in release 1.0 is in `runs/f06_power.rst`; the trials,
 each measured, in `runs/f08_power.rst`; the table by unit in the run record.
@@ -151,9 +167,10 @@ network 14.80 to 9.58 mW); and power recovery after the clock tree, with
 setup repaired back to the flow's margin. The SRAM accesses, 32 mW, were
 left as they are.
 
-Weak in release 1.2:
+Weak in release 1.2 (and in release 1.3 where not noted above):
 
-* the power goal is met by 0.94 mW (1.3%);
+* the power goal is met by 0.94 mW (1.3%) in release 1.2, by 0.61 mW in
+  release 1.3;
 * power recovery put 656 delay cells (`sg13g2_dlygate4sd3_1`, `sd2_1`) in
   place of repeaters and port buffers where paths had slack; a later change
   that needs that slack pays for it in power;
@@ -161,8 +178,9 @@ Weak in release 1.2:
   sign-off's netlist, so it cannot judge an RTL change; the clock gates were
   judged on sign-off's power check alone;
 * the new tree spreads the register clock arrivals over 0.84 ns at slow
-  (0.56 ns in release 1.1), and the port-register skew of `core_clk` is
-  0.477 ns against the limit of 0.5 ns;
+  (0.56 ns in release 1.1; 0.78 ns in release 1.3), and the port-register
+  skew of `core_clk` is 0.477 ns against the limit of 0.5 ns (0.445 ns in
+  release 1.3);
 * `link_sync` now reaches the enables of the capture clock gates, and its
   setup slack at slow fell from 2.647 to 1.085 ns; the readout inputs' hold
   slack at fast is 0.059 ns;
@@ -174,56 +192,60 @@ Weak in release 1.2:
 
 ## Targets and results
 
-Measured in run f10: every stage of both revisions built with make in a
-clean checkout, sign-off of each revision with `--record` (the commands of
-`make record`), then the release runs, `signoff run signoff/tsm.toml
---release` on each, with the record of `runs/signoff.csv` compared.
+Measured on release 1.3's layout: run f14's sign-off with `--record` (the
+commands of `make record`) and the release runs of run f15, `signoff run
+signoff/tsm.toml --release` on each revision, with the record of
+`runs/signoff.csv` compared; runs f14 and f15 are the same layout, byte for
+byte.
 
 | Target (specification) | Base, measured | Status |
 |---|---|---|
-| core clock 120.24 MHz, setup at slow 1.08 V 125 C with 5% OCV, 250 ps uncertainty | WNS +0.156 ns (func, slow, sign-off's parasitics) | met |
-| hold at slow and fast, 50 ps uncertainty | +0.120 ns slow, +0.056 ns fast | met |
+| core clock 120.24 MHz, setup at slow 1.08 V 125 C with 5% OCV, 250 ps uncertainty | WNS +0.126 ns (func, slow, sign-off's parasitics) | met |
+| hold at slow and fast, 50 ps uncertainty | +0.233 ns slow, +0.056 ns fast | met |
 | readout clock 100 MHz, asynchronous to core | no path joins the two clocks (constraint check); readout paths met | met |
-| scan shift 50 MHz | setup and hold met in `shift` at every corner | met |
+| scan shift 50 MHz | setup and hold met in `shift` at every corner (setup +0.511 ns at slow) | met |
 | port budgets (links 3.3 ns in, track finder 4.2 ns out, readout 5.5 in, 5.0 out) | worst port slacks in the table below | met |
 | throughput one crossing per three cycles | 3 cycles per crossing (workload run) | met |
 | latency at most 10 cycles from the first buffer read | 7 cycles | met |
-| size about 32,000 placed cells (`WINNERS` 2 to 6) | 36,870 placed cells at `WINNERS` = 2 | estimate, nearest in range |
-| outline 1.25:1 at 46% starting utilization, fixed at RTL freeze | die 2,109.12 x 1,693.44 um; 46.57% in that outline after the RTL changes | met |
+| size about 32,000 placed cells (`WINNERS` 2 to 6) | 37,055 placed cells at `WINNERS` = 2, and 696 spares and 174 tie cells apart (own cell count) | estimate, nearest in range |
+| outline 1.25:1 at 46% starting utilization, fixed at RTL freeze | die 2,109.12 x 1,693.44 um; 46.57% in that outline after the RTL changes of release 1.2 | met |
 | edges: links and scan west, output east, readout north and south | held by the floorplan check | met |
 | layers Metal1 to TopMetal1, TopMetal2 left to the chip | no wire on TopMetal2 | met |
-| static IR drop 3% per rail | 0.054% VDD, 0.063% VSS, feed at the chip's TopMetal2 crossings | met |
+| static IR drop 3% per rail | 0.061% VDD, 0.063% VSS, feed at the chip's TopMetal2 crossings | met |
 | no pin-access failures on SRAM or port pins | 0 router violations, routing check clean | met |
 | DRC and LVS | 0 DRC markers (862 KLayout rules), LVS clean | met |
-| clock slew at clock pins, 150 ps at typical | 80.0 ps at worst, none of 3,127 pins over | met |
+| clock slew at clock pins, 150 ps at typical | 94.8 ps at worst, none of 3,127 pins over | met |
+| port-register skew at most 0.5 ns | 0.445 ns (`core_clk`, slow), 0.085 ns (`ro_clk`) | met |
 | slew, capacitance and fanout limits | met at every corner and mode | met |
-| SRAM clock lead 0.5 to 0.7 ns at slow (plan) | 0.564 ns (own clock report) | met |
-| power at most 70.9 mW (typical, `func`, the workload run; 10% below release 1.0's 78.83 mW) | 69.96 mW | met, sign-off's goals check |
-| hand-off views equal to the signed-off layout | `rebuilt` passed; boundary timing within 20 ps at every port, corner and mode (worst 8.8 ps); abstract matches GDS, die and pin order | met |
+| SRAM clock lead 0.5 to 0.7 ns at slow (plan) | 0.635 ns (own clock report) | met |
+| power at most 70.9 mW (typical, `func`, the workload run; 10% below release 1.0's 78.83 mW) | 70.29 mW | met, sign-off's goals check |
+| hand-off views equal to the signed-off layout | `rebuilt` passed; boundary timing within 20 ps at every port, corner and mode (worst 7.5 ps); abstract matches GDS, die and pin order | met |
+| spare cells by a stated rule (plan, Spare cells) | 58 clusters; farthest cell 175.9 um from a cluster (bound 200), register 164.3 um from a free spare flop (200), cluster 261.2 um from its reserved sink (300); every input tied, at most 8 to a tie cell; none moved, resized or removed since placement (own spare check) | met |
+| a buffer within about 20 um of each clock pin | `core_clk` pin 0.019 pF to one load 22 um away, `ro_clk` 0.010 pF, 17 um (own clock report, slow) | met |
 
 Worst port-path slack of each interface in ns, from the layout column of the
-own boundary timing check of run f10 (`runs/f10_boundary_timing.txt`; setup
+own boundary timing check of run f14 (`runs/f14_boundary_timing.txt`; setup
 at slow, hold the worst of slow, typical and fast):
 
 | Interface | func setup | func hold | shift setup | shift hold |
 |---|---|---|---|---|
-| links in | 1.085 | 0.105 | 12.768 | 0.105 |
-| track finder out | 2.354 | 0.116 | 14.038 | 0.116 |
-| readout in | 2.699 | 0.059 | 12.699 | 0.059 |
-| readout out | 1.814 | 0.289 | 11.814 | 0.289 |
-| scan in | 1.047 | 0.172 | 12.730 | 0.172 |
-| scan out | 0.860 | 0.371 | 12.452 | 0.371 |
+| links in | 0.664 | 0.096 | 12.348 | 0.096 |
+| track finder out | 2.400 | 0.103 | 14.083 | 0.103 |
+| readout in | 2.557 | 0.067 | 12.557 | 0.067 |
+| readout out | 2.519 | 0.294 | 12.519 | 0.294 |
+| scan in | 1.261 | 0.098 | 12.944 | 0.098 |
+| scan out | 0.745 | 0.386 | 12.047 | 0.386 |
 
-Clock insertion at the register clock pins (own clock report, run f10, mean
-with earliest and latest, ns, from the clock source ahead of the pin's
-driving cell). The clock budget that the chip must meet, from an ideal edge
-at the pin, is in the integration notes.
+Clock insertion at the register clock pins (own clock report, run f14, mean
+with earliest and latest, ns, from the clock port through its pin buffer).
+The clock budget that the chip must meet, from an ideal edge at the pin, is
+in the integration notes.
 
 | Corner | core_clk registers | ro_clk registers | SRAM clock pins | SRAM lead |
 |---|---|---|---|---|
-| slow | 2.453 (2.089 to 2.932) | 1.113 (1.061 to 1.149) | 1.890 | 0.564 |
-| typical | 1.533 (1.304 to 1.849) | 0.696 (0.662 to 0.719) | 1.159 | 0.374 |
-| fast | 1.014 (0.880 to 1.254) | 0.461 (0.438 to 0.476) | 0.745 | 0.269 |
+| slow | 2.409 (2.076 to 2.855) | 1.113 (1.028 to 1.168) | 1.774 | 0.635 |
+| typical | 1.514 (1.304 to 1.808) | 0.700 (0.646 to 0.733) | 1.095 | 0.419 |
+| fast | 1.016 (0.890 to 1.237) | 0.472 (0.438 to 0.492) | 0.714 | 0.302 |
 
 The eco revision is built by `flow/eco.tcl` on the routed base database of
 the same run, and sign-off proves it equal to the patched RTL:
@@ -231,45 +253,46 @@ the same run, and sign-off proves it equal to the patched RTL:
 | Target (specification) | Eco revision, measured | Status |
 |---|---|---|
 | equivalent to the patched RTL, frozen macros, pins, clock tree and untouched cells | equiv, rtl and frozen passed | met |
-| at most 200 cells added | 193 as sign-off counts them: 191 of the change and 2 buffers of its setup repair (2 antenna diodes besides, which sign-off does not count) | met |
-| at most 300 cells moved | 0 (none resized or removed) | met |
+| at most 200 cells added | 193 as sign-off counts them: 191 of the change and 2 buffers of its setup repair at placement (1 antenna diode besides, which sign-off does not count) | met |
+| at most 300 cells moved | 0 (none resized or removed; no spare moved) | met |
 | new flop on an existing clock leaf and scan chain | `late_enable` on the control word's clock leaf, scan chain 5 | met |
-| setup at slow | WNS +0.155 ns | met |
-| hold at slow and fast | +0.129 ns slow, +0.056 ns fast | met |
+| setup at slow | WNS +0.126 ns | met |
+| hold at slow and fast | +0.231 ns slow, +0.056 ns fast | met |
 | slew, capacitance, fanout | met at every corner and mode | met |
-| clock slew 150 ps at typical | 80.2 ps at worst | met |
-| power (typical, `func`, the workload run) | 70.06 mW | reported |
+| clock slew 150 ps at typical | 95.0 ps at worst | met |
+| power (typical, `func`, the workload run) | 70.40 mW | reported |
 | bench of the revision, coverage, mutants | 11 runs pass; 325 of 325 lines, 123 of 123 branches; mutants 30 of 30 and 20 of 20 | met |
-| own checks (scan shift, four-state, clock report, cell count, boundary timing, abstract) | passed: 3,128 flops in nine chains, SRAM lead 0.562 ns, 37,065 placed cells, views within 8.3 ps | met |
+| own checks (scan shift, four-state, clock report, cell count, spares, boundary timing, abstract) | passed: 3,128 flops in nine chains, SRAM lead 0.632 ns, 37,249 placed cells and 870 spare and tie cells, views within 7.5 ps | met |
 | DRC and LVS | 0 DRC markers, LVS clean | met |
 
 What sign-off noted without failing (both revisions): the equivalence and
 RTL checks compare with `scan_en` low and leave `scan_out` out (the own scan
-shift simulation covers the chains); one compare point of the base's RTL
-check (`u_sort.rank[1]`) rests on 20,000 random cycles, not a proof; LVS and
-DRC treat the SRAM as a black box, and metal density was not checked; the IR
+shift simulation covers the chains); one compare point of the RTL check
+(`u_sort.rank[1]`, the eco revision's in release 1.3, the base's in release
+1.2) rests on 20,000 random cycles, not a proof; LVS and DRC treat the SRAM
+as a black box, and metal density was not checked; under `--release` the DRC
+check leaves out the kit's extra rules for a design of over 10,000 cells
+(the record's sign-off of run f14 ran them: 862 rules, 0 markers); the
+constrained check notes the 116 spare flops' reset pins as timed in no mode
+(their clock pins are tied, and no register is reported unclocked); the IR
 drop is static; power leaves out glitches; the RC corners are the nominal
 extraction rules scaled by 1.12 and 0.88. Of the mutants, five are set aside
 by sign-off's rule and one control mutant survives (argued in the plan's
 verification section).
 
-Not checked, or weak, as known at release 1.2 (besides the power items above):
+Not checked, or weak, as known at release 1.3 (besides the items above):
 
 * the hand-off views were not used in a chip-level timing, DRC or LVS run;
 * the timing views carry the `func` mode only: a reset's assertion, the
   reset pins in `shift` mode and `scan_en` and `scan_mode` have no arcs (see
   the integration notes, Timing views);
-* each clock pin drives a long wire before its tree (`core_clk` 0.113 pF,
-  the farthest load 784 um from the pin; `ro_clk` 0.095 pF, 483 um at slow),
-  which a chip's timer sees only as a lumped load; a buffer at each clock pin
-  would remove it, in a layout release;
 * the detailed placer's mirroring pass gave a different result from the same
   database in runs f06 and f07, so a rebuild does not reproduce a release's
   layout exactly: run f07's setup slack came out 0.165 ns below run f06's,
   and its eco stage needed the buffer round that f06's did not (release
   1.2's two builds, f09 and f10, gave the same layout byte for byte);
-* the design has 36,870 placed cells against the estimate of about 32,000 at
-  the smallest `WINNERS`.
+* the design has 37,055 placed cells (and 870 spare and tie cells) against
+  the estimate of about 32,000 at the smallest `WINNERS`.
 
 ## Layout of the repository
 
