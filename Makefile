@@ -153,5 +153,6 @@ power-sources: $(BUILD)/tsm_power.toml
 include flow/backend.mk
 include eco/eco.mk
 include flow/eco.mk
+include flow/meco.mk
 include flow/handoff.mk
 include scripts/checks.mk

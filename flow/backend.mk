@@ -120,7 +120,7 @@ $(BUILD)/6_final.gds: $(HASHES)/gds
 	echo "6_gds $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 
 # every stage from the checkout to GDS and the hand-off views, then the sign-off command and the project's own
-# checks, for the base and then for the eco revision built on its routed database
+# checks, for the base and then for the eco and meco revisions built on its routed database
 # SIGNOFF_FLAGS passes flags to both sign-off runs, such as --record (make record)
 SIGNOFF_FLAGS ?=
 
@@ -129,6 +129,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/reports/final_report.txt $(BUILD)/tsm_pow
 	signoff run signoff/tsm.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1;) \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory meco-signoff || status=1; \
 	exit $$status
 
 # power of a stage's database at the typical corner, with the workload activity of the last sign-off run;

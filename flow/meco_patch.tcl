@@ -1,0 +1,594 @@
+source flow/config.tcl
+source flow/common.tcl
+
+set build $::env(BUILD)
+set base $::env(ECO_BASE)
+set reports $build/reports
+file mkdir $reports
+read_db $base/6_final.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc is_sequential {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_sdf* $master] || [string match sg13g2_dfr* $master] \
+    || [string match sg13g2_*lgcp* $master] || [string match sg13g2_dl* $master] || [[$inst getMaster] isBlock]}]
+}
+
+# endpoints that a pin's value reaches through logic, as {instance pin}
+proc endpoints {iterm} {
+  set found {}
+  set seen [dict create]
+  set pending [list $iterm]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    set inst [$current getInst]
+    if {[is_sequential $inst]} {
+      lappend found [list [$inst getName] [[$current getMTerm] getName]]
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend pending $load
+      }
+    }
+  }
+  return $found
+}
+
+# nets in the logic cone ahead of a pin, up to registers
+proc fanin_nets {iterm} {
+  set nets [dict create]
+  set pending [list [$iterm getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] 1
+    foreach driver [$net getITerms] {
+      set inst [$driver getInst]
+      if {![$driver isOutputSignal] || [is_sequential $inst]} {
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# free spares
+# a spare is free while every input but the flops' reset and scan enable sits on a tie net and no output is used
+proc is_tie_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq [lindex $::tie_low 0]} {
+      return 1
+    }
+  }
+  return 0
+}
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(c\d+)_([a-z]+)\d+$} [$inst getName] -> cluster kind] || $kind eq "tie"} {
+    continue
+  }
+  set is_free 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $pin in {RESET_B SCE}} {
+      continue
+    }
+    if {[$iterm isOutputSignal] || ![is_tie_net $net]} {
+      set is_free 0
+    }
+  }
+  if {$is_free} {
+    dict lappend free $cluster [$inst getName]
+  }
+}
+
+# cluster sites and the free clock sink that the tree stage reserved for each
+set sites [dict create]
+set handle [open $base/reports/spare_cells.tsv]
+gets $handle
+while {[gets $handle line] >= 0} {
+  lassign [split $line "\t"] cluster name master x y
+  dict set sites [string map {spare_ {}} $cluster] [list $x $y]
+}
+close $handle
+set sinks [dict create]
+set handle [open $base/reports/spare_sinks.tsv]
+gets $handle
+while {[gets $handle line] >= 0} {
+  lassign [split $line "\t"] cluster clock_net
+  dict set sinks [string map {spare_ {}} $cluster] $clock_net
+}
+close $handle
+
+# the nearest cluster that still has free spares of one of the sets of kinds, which are then taken; with a
+# target, the cluster near the point on the way to the target
+proc has_spares {cluster kinds} {
+  set counts [dict create]
+  foreach kind $kinds {
+    dict incr counts $kind
+  }
+  dict for {kind count} $counts {
+    if {[llength [lsearch -all -regexp [dict get $::free $cluster] "^spare_${cluster}_${kind}\\d+$"]] < $count} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc take_spares {point choices {target ""}} {
+  if {[llength [lindex $choices 0]] == 1} {
+    set choices [list $choices]
+  }
+  set best ""
+  set best_distance 1e9
+  dict for {cluster names} $::free {
+    set d [distance $point [dict get $::sites $cluster]]
+    if {$target ne ""} {
+      set d [expr {2 * $d + [distance [dict get $::sites $cluster] $target]}]
+    }
+    foreach kinds $choices {
+      if {$d < $best_distance && [has_spares $cluster $kinds]} {
+        set best [list $cluster $kinds]
+        set best_distance $d
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no cluster has free spares of kinds $choices"
+  }
+  lassign $best cluster kinds
+  set taken {}
+  foreach kind $kinds {
+    set names [dict get $::free $cluster]
+    set index [lsearch -regexp $names "^spare_${cluster}_${kind}\\d+$"]
+    set inst [find_inst [lindex $names $index]]
+    $inst setDoNotTouch 0
+    lappend taken $inst
+    dict set ::free $cluster [lreplace $names $index $index]
+  }
+  return [concat $cluster $taken]
+}
+
+# connections, with every net whose pins change kept for rerouting
+set changed [dict create]
+set used {}
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::changed [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::changed [$net getName] 1
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  if {$net eq "NULL"} {
+    error "cannot make net $name"
+  }
+  dict set ::changed $name 1
+  return $net
+}
+
+proc use {inst role} {
+  lappend ::used [list [$inst getName] [[$inst getMaster] getName] {*}[center $inst] $role]
+}
+
+proc register_q {names} {
+  foreach name $names {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} {
+      return [[$inst findITerm Q] getNet]
+    }
+  }
+  error "none of $names is a register"
+}
+
+# the accept of each link
+# the mask gates the captured valid bit where it enters the accept: at each load of the register whose
+# value reaches only the link's own filing registers. Link 0's valid bit is also the packet's, and
+# synthesis merged its register into the configuration block, where its other loads stay as they are.
+set accept_loads [dict create]
+for {set link 0} {$link < 8} {incr link} {
+  set valid [register_q [list "u_link\\\[$link\\\].u_write.captured_valid\$_DFF_PN0_" "u_config.packet_valid\$_DFF_PN0_"]]
+  foreach iterm [$valid getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+      continue
+    }
+    set reached [endpoints $iterm]
+    set own 1
+    foreach endpoint $reached {
+      lassign $endpoint name pin
+      if {![string match "u_link\\\[$link\\\].u_*" [string map {\\ {}} $name]] || $pin ni {D}} {
+        set own 0
+      }
+    }
+    if {$own && [llength $reached] > 0} {
+      dict lappend accept_loads $link $iterm
+    }
+  }
+  if {![dict exists $accept_loads $link]} {
+    error "no accept load of link $link"
+  }
+  puts "link $link: valid [$valid getName], accept loads [llength [dict get $accept_loads $link]]"
+}
+
+# address 8 and the packet strobe
+# take is the packet strobe with the valid bit, which every load enable of the configuration block shares
+set address {}
+foreach bit {28 29 30 31} {
+  lappend address [register_q [list "u_config.packet\\\[$bit\\\]\$_DFF_PN0_"]]
+}
+set packet_valid [register_q [list "u_config.packet_valid\$_DFF_PN0_"]]
+set common ""
+foreach inst [$block getInsts] {
+  if {[string match "u_config.*gate.u_cell" [$inst getName]]} {
+    set cone [fanin_nets [$inst findITerm GATE]]
+    if {$common eq ""} {
+      set common $cone
+    } else {
+      set common [lmap name $common {expr {$name in $cone ? $name : [continue]}}]
+    }
+  }
+}
+set take ""
+set take_size 0
+foreach name $common {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [is_sequential [$driver getInst]]} {
+    continue
+  }
+  set cone [fanin_nets $driver]
+  set has_address 0
+  foreach bit_net $address {
+    if {[$bit_net getName] in $cone} {
+      set has_address 1
+    }
+  }
+  if {!$has_address && [$packet_valid getName] in $cone && [llength $cone] > $take_size} {
+    set take $net
+    set take_size [llength $cone]
+  }
+}
+if {$take eq ""} {
+  error "the packet strobe was not found"
+}
+puts "take: [$take getName]"
+
+# address 8
+set address_point {0 0}
+foreach net $address {
+  set point [center [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]]
+  set address_point [list [expr {[lindex $address_point 0] + [lindex $point 0] / 4}] [expr {[lindex $address_point 1] + [lindex $point 1] / 4}]]
+}
+lassign $address bit28 bit29 bit30 bit31
+lassign [take_spares $address_point {nor inv aoi nand}] cluster nor inv aoi nand
+set low_bits [new_net meco_address_low_zero]
+connect $nor A $bit28
+connect $nor B $bit29
+connect $nor Y $low_bits
+set bit31_low [new_net meco_address_bit31_low]
+connect $inv A $bit31
+connect $inv Y $bit31_low
+set high_bits [new_net meco_address_high_eight]
+connect $aoi A1 $bit31_low
+connect $aoi A2 $bit31_low
+connect $aoi B1 $bit30
+connect $aoi Y $high_bits
+set not_address [new_net meco_address_not_eight]
+connect $nand A $low_bits
+connect $nand B $high_bits
+connect $nand Y $not_address
+foreach inst [list $nor $inv $aoi $nand] {
+  use $inst "address 8"
+}
+
+# load strobe, the take of a packet at address 8
+set take_driver [lindex [lmap iterm [$take getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+lassign [take_spares [center [$take_driver getInst]] {inv nor buf}] cluster inv nor buffer
+set take_low [new_net meco_take_low]
+connect $inv A $take
+connect $inv Y $take_low
+set load_strobe [new_net meco_mask_load]
+connect $nor A $take_low
+connect $nor B $not_address
+connect $nor Y $load_strobe
+set mask_load [new_net u_config.mask_load]
+connect $buffer A $load_strobe
+connect $buffer X $mask_load
+foreach inst [list $inv $nor $buffer] {
+  use $inst "load strobe"
+}
+
+# mask register
+# each bit holds through a mux and is clocked from the free sink of its cluster, on an ungated core_clk
+# leaf. The bits are given clusters by the wire that they add: from the packet register, counted twice
+# since that net keeps its drive-1 register, and on to the link's accept. A greedy choice is improved by
+# moving or swapping bits while the sum falls.
+set candidates {}
+dict for {cluster names} $free {
+  if {[has_spares $cluster {flop mux}]} {
+    lappend candidates $cluster
+  }
+}
+set costs [dict create]
+for {set bit 0} {$bit < 8} {incr bit} {
+  set packet [register_q [list "u_config.packet\\\[$bit\\\]\$_DFF_PN0_"]]
+  set packet_point [center [[lindex [lmap iterm [$packet getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]]
+  set accept_point [center [[lindex [dict get $accept_loads $bit] 0] getInst]]
+  foreach cluster $candidates {
+    set site [dict get $sites $cluster]
+    dict set costs $bit $cluster [expr {2 * [distance $packet_point $site] + [distance $site $accept_point]}]
+  }
+}
+set placed [dict create]
+for {set bit 0} {$bit < 8} {incr bit} {
+  set best ""
+  foreach cluster $candidates {
+    if {$cluster ni [dict values $placed] && ($best eq "" || [dict get $costs $bit $cluster] < [dict get $costs $bit $best])} {
+      set best $cluster
+    }
+  }
+  dict set placed $bit $best
+}
+set improved 1
+while {$improved} {
+  set improved 0
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set current [dict get $placed $bit]
+    foreach cluster $candidates {
+      set owner [lsearch -exact [dict values $placed] $cluster]
+      if {$owner < 0} {
+        set gain [expr {[dict get $costs $bit $current] - [dict get $costs $bit $cluster]}]
+      } else {
+        set other [lindex [dict keys $placed] $owner]
+        set gain [expr {[dict get $costs $bit $current] + [dict get $costs $other $cluster] \
+          - [dict get $costs $bit $cluster] - [dict get $costs $other $current]}]
+      }
+      if {$gain > 1e-6} {
+        if {$owner >= 0} {
+          dict set placed $other $current
+        }
+        dict set placed $bit $cluster
+        set current $cluster
+        set improved 1
+      }
+    }
+  }
+}
+set flops {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set packet [register_q [list "u_config.packet\\\[$bit\\\]\$_DFF_PN0_"]]
+  set cluster [dict get $placed $bit]
+  lassign [take_spares [dict get $sites $cluster] {flop mux}] taken flop mux
+  if {$taken ne $cluster} {
+    error "the spares of $cluster were taken"
+  }
+  set clock [$block findNet [dict get $sinks $cluster]]
+  set sink_count 0
+  foreach iterm [$clock getITerms] {
+    incr sink_count [$iterm isInputSignal]
+  }
+  if {$sink_count >= 8} {
+    error "the clock net [$clock getName] of $cluster has no free sink"
+  }
+  set next [new_net "u_config.link_mask_next\\\[$bit\\\]"]
+  set mask [new_net "u_config.link_mask\\\[$bit\\\]"]
+  connect $mux A0 $mask
+  connect $mux A1 $packet
+  connect $mux S $mask_load
+  connect $mux X $next
+  connect $flop D $next
+  connect $flop CLK $clock
+  connect $flop Q $mask
+  use $flop "link_mask\[$bit\]"
+  use $mux "link_mask\[$bit\] hold"
+  lappend flops $flop
+}
+
+# the mask's gate on each accept
+# the valid bit passes while the mask bit is 0: a nor of its inverse and the mask bit, or a mux to its
+# tied-low input, from the nearest cluster that has either; a mask bit beyond reach is driven through its
+# flop cluster's buffer
+set long_reach 300.0
+dict for {link loads} $accept_loads {
+  set load [lindex $loads 0]
+  set valid [$load getNet]
+  set flop [lindex $flops $link]
+  set mask [[$flop findITerm Q] getNet]
+  if {[distance [center $flop] [center [$load getInst]]] > $long_reach} {
+    lassign [take_spares [center $flop] {buf} [center [$load getInst]]] cluster buffer
+    set remote [new_net "u_config.link_mask_remote\\\[$link\\\]"]
+    connect $buffer A $mask
+    connect $buffer X $remote
+    use $buffer "link_mask\[$link\] to link $link"
+    set mask $remote
+  }
+  lassign [take_spares [center [$load getInst]] {{inv nor} {inv aoi} {mux}}] cluster first second
+  set masked [new_net "u_link\\\[$link\\\].u_write.masked_valid"]
+  if {$second eq ""} {
+    connect $first A0 $valid
+    connect $first S $mask
+    connect $first X $masked
+    use $first "accept gate of link $link"
+  } else {
+    set valid_low [new_net "u_link\\\[$link\\\].u_write.valid_low"]
+    connect $first A $valid
+    connect $first Y $valid_low
+    if {[[$second getMaster] getName] eq "sg13g2_nor2_1"} {
+      connect $second A $valid_low
+      connect $second B $mask
+    } else {
+      connect $second A1 $valid_low
+      connect $second A2 $valid_low
+      connect $second B1 $mask
+    }
+    connect $second Y $masked
+    use $first "accept gate of link $link"
+    use $second "accept gate of link $link"
+  }
+  foreach iterm $loads {
+    connect [$iterm getInst] [[$iterm getMTerm] getName] $masked
+  }
+}
+
+# scan chain
+# the mask flops join the core_clk chain whose link passes nearest to them, in one run ordered by distance
+proc chain_next {inst} {
+  set pending [list [[$inst findITerm Q] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return $load
+      }
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend pending [output_net $load]
+      }
+    }
+  }
+  return ""
+}
+set handle [open $base/reports/scan_chains.txt]
+set chain_lines [split [string trim [read $handle]] "\n"]
+close $handle
+set centroid [list 0.0 0.0]
+foreach flop $flops {
+  lassign [center $flop] x y
+  set centroid [list [expr {[lindex $centroid 0] + $x / [llength $flops]}] [expr {[lindex $centroid 1] + $y / [llength $flops]}]]
+}
+set best ""
+set best_cost 1e9
+foreach line $chain_lines {
+  if {![regexp {^chain (\d+) clock (\S+) length (\d+) first (\S+) last (\S+)$} $line -> index clock length first last]} {
+    error "unread chain report line: $line"
+  }
+  if {$clock ne "core_clk"} {
+    continue
+  }
+  set current [find_inst $first]
+  for {set step 1} {$step < $length} {incr step} {
+    set following [chain_next $current]
+    if {$following eq ""} {
+      error "chain $index ends after $step registers, not $length"
+    }
+    set cost [expr {[distance [center $current] $centroid] + [distance [center $following] $centroid]}]
+    if {$cost < $best_cost} {
+      set best [list $index $current $following]
+      set best_cost $cost
+    }
+    set current $following
+  }
+  if {[$current getName] ne $last} {
+    error "chain $index ends at [$current getName], not $last"
+  }
+}
+lassign $best chain_index before after
+set order {}
+set point [center $before]
+set remaining $flops
+while {[llength $remaining] > 0} {
+  set remaining [lsort -command {apply {{a b} {
+    upvar point point
+    expr {[distance [center $a] $point] < [distance [center $b] $point] ? -1 : 1}
+  }}} $remaining]
+  set remaining [lassign $remaining flop]
+  lappend order $flop
+  set point [center $flop]
+}
+set scan_net [[$after findITerm SCD] getNet]
+foreach flop $order {
+  connect $flop SCD $scan_net
+  set scan_net [[$flop findITerm Q] getNet]
+}
+connect $after SCD $scan_net
+puts "scan: chain $chain_index between [$before getName] and [$after getName], [llength $order] registers"
+set handle [open $reports/scan_chains.txt w]
+foreach line $chain_lines {
+  regexp {^chain (\d+) clock (\S+) length (\d+) first (\S+) last (\S+)$} $line -> index clock length first last
+  if {$index == $chain_index} {
+    incr length [llength $order]
+  }
+  puts $handle "chain $index clock $clock length $length first $first last $last"
+}
+close $handle
+
+# changed nets lose their wiring, which the route stage makes anew
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach entry $used {
+  [find_inst [lindex $entry 0]] setDoNotTouch 1
+}
+
+set handle [open $reports/meco_nets.txt w]
+puts $handle [join [lsort [dict keys $changed]] "\n"]
+close $handle
+set handle [open $reports/meco_spares.tsv w]
+puts $handle "instance\tmaster\tx_um\ty_um\tuse"
+foreach entry $used {
+  lassign $entry name master x y role
+  puts $handle [format "%s\t%s\t%.1f\t%.1f\t%s" $name $master $x $y $role]
+}
+close $handle
+puts "[llength $used] spares used, [dict size $changed] nets changed"
+
+write_db $build/6_meco_1_patch.odb
+write_def $build/6_meco_1_patch.def
