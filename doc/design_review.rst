@@ -242,7 +242,8 @@ run.
        patches there would enter the eco revision too.
      - minor
      - The ``meco`` patches have a folder of their own.
-     - the ``meco`` revision's own patch folder (release 1.4, not yet built)
+     - ``meco/``, applied by ``make meco-design`` to a copy of the sources
+       in ``build/tsm_meco``; the eco tree still takes only ``eco/``
    * - R21
      - A mask on the captured valid bit also stops link 0's configuration
        packets, which use that bit. The rule for the crossing from which a
@@ -252,8 +253,11 @@ run.
      - The mask acts on the accept of a segment word. The crossing rule
        speaks of the words presented at the pins, and covers the orbit's end
        and a resynchronization.
-     - ``meco`` bench cases on the mask's accept and the crossing rule
-       (release 1.4, not yet built)
+     - ``meco`` bench runs ``meco_links`` (link 0 masked while its
+       packets still apply), ``meco_timing`` (words in crossings *n* - 1 and
+       *n* + 1 of each change, three changes around an orbit end) and
+       ``meco_resets`` (resynchronizations keep the mask, core resets clear
+       it); they pass on the patched RTL and fail on the unpatched one
    * - R22
      - Spare flops without dont_touch can be resized or removed by repair
        or power recovery after the tree.

@@ -8,8 +8,8 @@ it. The behaviour at the ports is in the Interface page.
 Revisions
 ---------
 
-Two revisions are handed over. The ``eco`` revision keeps late segments (see
-Interface, Late segments) under ``late_enable``, bit 2 of the control
+Three revisions are handed over. The ``eco`` revision keeps late segments
+(see Interface, Late segments) under ``late_enable``, bit 2 of the control
 register, which resets to 0. With the bit clear it behaves as the base
 revision, in which the bit is reserved and has no effect. The ``eco`` revision
 is made by a script on the routed base database, so the outline, pins, power
@@ -17,6 +17,16 @@ grid, SRAMs, clock tree and every untouched cell are the same in both. It
 changes only the link write logic and adds the ``late_enable`` flop on an
 existing clock leaf and scan chain, within the specification's limits of 200
 cells added and 300 moved.
+
+The ``meco`` revision adds the register ``link_mask`` at configuration
+address 8 (bits 7:0, reset 0 by the core reset, kept by a resynchronization).
+While bit *i* is 1, segment words of link *i* are not taken; link 0's
+configuration packets still are (see the ``meco`` Interface page, Link
+mask). In the base and ``eco`` revisions address 8 is ignored. The ``meco``
+revision is made in metal only from release 1.3's base: every cell, fill
+included, stands as in the base, and TopMetal1 and TopVia1, which carry the
+grid and straps that the chip joins, are unchanged. It is built against the
+base alone, so it does not keep late segments.
 
 .. list-table::
    :header-rows: 1
@@ -26,17 +36,22 @@ cells added and 300 moved.
      - Build folder
      - Committed views
      - Commands
-     - ``late_enable``
+     - Added control
    * - base
      - ``build/tsm``
      - ``handoff/base``
      - ``make handoff``, then ``make views``
-     - reserved, no effect
+     - none
    * - ``eco``
      - ``build/tsm_eco``
      - ``handoff/eco``
      - ``make handoff-eco``, then ``make views``
-     - control bit 2, reset 0
+     - ``late_enable``, control bit 2, reset 0
+   * - ``meco``
+     - ``build/tsm_meco``
+     - ``handoff/meco``
+     - ``make handoff-meco``, then ``make views``
+     - ``link_mask``, address 8, bits 7:0, reset 0
 
 Both revisions were built in run f10 (release 1.2), the ``eco`` revision by
 its scripted stage on the base revision's routed database, and both were

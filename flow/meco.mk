@@ -13,8 +13,9 @@ meco-rtl meco-synth meco-tree meco-design: meco-%:
 MECO_BASE := $(BUILD)
 MECO_PATCH_INPUTS = $(COMMON) flow/meco_patch.tcl $(MECO_BASE)/6_final.odb $(MECO_BASE)/reports/spare_cells.tsv \
   $(MECO_BASE)/reports/spare_sinks.tsv $(MECO_BASE)/reports/scan_chains.txt
-MECO_ROUTE_INPUTS = $(COMMON) flow/meco_route.tcl $(MECO_BUILD)/6_meco_1_patch.def $(MECO_BUILD)/reports/meco_nets.txt
-MECO_SPLICE_INPUTS = $(COMMON) flow/meco_splice.tcl $(MECO_BUILD)/6_meco_1_patch.odb $(MECO_BUILD)/6_meco_2_route.odb
+# each round after the first joins spare diodes where the routes before it broke an antenna ratio, and routes
+# again the held nets that they could not keep clear of
+MECO_ROUNDS = 3
 MECO_VIEWS = $(addprefix $(MECO_BUILD)/,6_final_slow.spef 6_final_typ.spef 6_final_fast.spef reports/final_report.txt \
   6_final.gds layout_final.png)
 
@@ -23,28 +24,41 @@ meco-stage: $(MECO_BUILD)/6_final.odb
 
 ifneq ($(abspath $(BUILD)),$(abspath $(MECO_BUILD)))
 $(MECO_BUILD)/hashes/%: HASHES = $(MECO_BUILD)/hashes
-$(MECO_BUILD)/hashes/meco_patch: $(MECO_PATCH_INPUTS) FORCE
-	$(call content_hash,$(MECO_PATCH_INPUTS))
-$(MECO_BUILD)/hashes/meco_route: $(MECO_ROUTE_INPUTS) FORCE
-	$(call content_hash,$(MECO_ROUTE_INPUTS))
-$(MECO_BUILD)/hashes/meco_splice: $(MECO_SPLICE_INPUTS) FORCE
-	$(call content_hash,$(MECO_SPLICE_INPUTS))
+$(MECO_BUILD)/%: export ECO_BASE := $(MECO_BASE)
+$(MECO_BUILD)/%: export MECO_ROUNDS := $(MECO_ROUNDS)
 
-$(MECO_BUILD)/6_meco_1_patch.odb $(MECO_BUILD)/6_meco_1_patch.def $(MECO_BUILD)/reports/meco_nets.txt: private BUILD = $(MECO_BUILD)
-$(MECO_BUILD)/6_meco_1_patch.odb $(MECO_BUILD)/6_meco_1_patch.def $(MECO_BUILD)/reports/meco_nets.txt: export ECO_BASE := $(MECO_BASE)
-$(MECO_BUILD)/6_meco_1_patch.odb $(MECO_BUILD)/6_meco_1_patch.def $(MECO_BUILD)/reports/meco_nets.txt &: \
-  $(MECO_BUILD)/hashes/meco_patch
-	$(call openroad_stage,6_meco_1_patch,flow/meco_patch.tcl)
+# one round: patch, route and splice, with the files of round $(1); the patch also reads the earlier
+# rounds' antenna and router reports $(3), which the previous round's splice $(2) follows
+define meco_round
+$(MECO_BUILD)/hashes/meco_$(1)_patch: $(MECO_PATCH_INPUTS) $(2) FORCE
+	$$(call content_hash,$(MECO_PATCH_INPUTS) $(3),$(1))
+$(MECO_BUILD)/hashes/meco_$(1)_route: $(COMMON) flow/meco_route.tcl $(MECO_BUILD)/6_meco_$(1)_patch.def FORCE
+	$$(call content_hash,$(COMMON) flow/meco_route.tcl $(MECO_BUILD)/6_meco_$(1)_patch.def $(MECO_BUILD)/reports/meco_$(1)_nets.txt,$(1))
+$(MECO_BUILD)/hashes/meco_$(1)_splice: $(COMMON) flow/meco_splice.tcl $(MECO_BUILD)/6_meco_$(1)_route.odb FORCE
+	$$(call content_hash,$(COMMON) flow/meco_splice.tcl $(MECO_BUILD)/6_meco_$(1)_patch.odb $(MECO_BUILD)/6_meco_$(1)_route.odb,$(1) $(MECO_ROUNDS))
 
-$(MECO_BUILD)/6_meco_2_route.odb: private BUILD = $(MECO_BUILD)
-$(MECO_BUILD)/6_meco_2_route.odb: $(MECO_BUILD)/hashes/meco_route
-	$(call openroad_stage,6_meco_2_route,flow/meco_route.tcl)
+$(MECO_BUILD)/6_meco_$(1)_patch.odb $(MECO_BUILD)/6_meco_$(1)_patch.def &: $(MECO_BUILD)/hashes/meco_$(1)_patch
+	$$(call openroad_stage,6_meco_$(1)_patch,flow/meco_patch.tcl)
 
-$(MECO_BUILD)/6_final.odb $(MECO_BUILD)/6_final.def $(MECO_BUILD)/6_final.v: private BUILD = $(MECO_BUILD)
-$(MECO_BUILD)/6_final.odb $(MECO_BUILD)/6_final.def $(MECO_BUILD)/6_final.v: export ECO_BASE := $(MECO_BASE)
-$(MECO_BUILD)/6_final.odb $(MECO_BUILD)/6_final.def $(MECO_BUILD)/6_final.v &: $(MECO_BUILD)/hashes/meco_splice
-	$(call openroad_stage,6_meco_3_splice,flow/meco_splice.tcl)
-	@cat $(MECO_BUILD)/reports/meco_layers.txt
+$(MECO_BUILD)/6_meco_$(1)_route.odb: $(MECO_BUILD)/hashes/meco_$(1)_route
+	$$(call openroad_stage,6_meco_$(1)_route,flow/meco_route.tcl)
+
+$(MECO_BUILD)/6_meco_$(1)_splice.odb: $(MECO_BUILD)/hashes/meco_$(1)_splice
+	$$(call openroad_stage,6_meco_$(1)_splice,flow/meco_splice.tcl)
+	@cat $(MECO_BUILD)/reports/meco_$(1)_layers.txt
+endef
+
+$(MECO_BUILD)/6_meco_1_%: export MECO_ROUND := 1
+$(MECO_BUILD)/6_meco_2_%: export MECO_ROUND := 2
+$(MECO_BUILD)/6_meco_3_%: export MECO_ROUND := 3
+$(MECO_BUILD)/6_meco_%: private BUILD = $(MECO_BUILD)
+$(eval $(call meco_round,1,,))
+$(eval $(call meco_round,2,$(MECO_BUILD)/6_meco_1_splice.odb,$(addprefix $(MECO_BUILD)/reports/meco_1_,antennas.rpt route_drc.rpt)))
+$(eval $(call meco_round,3,$(MECO_BUILD)/6_meco_2_splice.odb,$(addprefix $(MECO_BUILD)/reports/meco_,1_antennas.rpt 1_route_drc.rpt 2_antennas.rpt 2_route_drc.rpt)))
+
+# the last round's splice writes the revision's final database and netlist
+$(MECO_BUILD)/6_final.odb $(MECO_BUILD)/6_final.def $(MECO_BUILD)/6_final.v: $(MECO_BUILD)/6_meco_3_splice.odb
+	@test -f $@
 endif
 
 # the base rules in the meco folder, which take the stage's database as given

@@ -4,6 +4,7 @@ source flow/common.tcl
 set build $::env(BUILD)
 set base $::env(ECO_BASE)
 set reports $build/reports
+set round $::env(MECO_ROUND)
 file mkdir $reports
 read_db $base/6_final.odb
 set block [ord::get_db_block]
@@ -39,6 +40,45 @@ proc is_sequential {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match sg13g2_sdf* $master] || [string match sg13g2_dfr* $master] \
     || [string match sg13g2_*lgcp* $master] || [string match sg13g2_dl* $master] || [[$inst getMaster] isBlock]}]
+}
+
+# wire shapes of a net as {layer x1 y1 x2 y2}, vias by their bottom and top layers
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list [[$via getBottomLayer] getName] {*}$box] [list [[$via getTopLayer] getName] {*}$box]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] {*}$box]
+      }
+    }
+  }
+  return $shapes
+}
+
+# TopMetal1 carries the grid and straps that the chip joins, and must not change
+proc on_top_metal {net} {
+  foreach shape [wire_shapes $net] {
+    if {[lindex $shape 0] eq "TopMetal1"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # endpoints that a pin's value reaches through logic, as {instance pin}
@@ -123,6 +163,97 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the base router was free to run over the pins of unused spares, and a spare whose pin lies under another
+# net's Metal2 can't be joined without moving that net, so such spares are left out
+proc pin_boxes {inst} {
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+    lappend boxes [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+set bucket 20000
+set spare_pins [dict create]
+dict for {cluster names} $free {
+  foreach name $names {
+    foreach box [pin_boxes [find_inst $name]] {
+      lassign $box pin_net x1 y1 x2 y2
+      foreach x [list $x1 $x2] {
+        foreach y [list $y1 $y2] {
+          dict lappend spare_pins [list [expr {$x / $bucket}] [expr {$y / $bucket}]] [list $name {*}$box]
+        }
+      }
+    }
+  }
+}
+# half a via pad on Metal2 and the spacing to another net's wire
+set clearance [expr {round((0.145 + 0.21) * $dbu)}]
+set covers [dict create]
+set tie_crossings [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set tie [is_tie_net $net]
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer x1 y1 x2 y2
+    if {$layer ne "Metal2"} {
+      continue
+    }
+    for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
+      for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
+        if {![dict exists $spare_pins [list $bx $by]]} {
+          continue
+        }
+        foreach pin [dict get $spare_pins [list $bx $by]] {
+          lassign $pin name pin_net px1 py1 px2 py2
+          if {$pin_net eq [$net getName] || $x1 >= $px2 + $clearance || $x2 <= $px1 - $clearance \
+            || $y1 >= $py2 + $clearance || $y2 <= $py1 - $clearance} {
+            continue
+          }
+          if {$tie} {
+            dict set tie_crossings $name [$net getName] 1
+          } else {
+            dict lappend covers [lrange $pin 0 5] [list $x1 $y1 $x2 $y2]
+          }
+        }
+      }
+    }
+  }
+}
+
+# a pin is blocked when no point of it is far enough from the other nets' Metal2 for a via's pad
+set step [expr {round(0.05 * $dbu)}]
+set blocked [dict create]
+dict for {pin shapes} $covers {
+  lassign $pin name pin_net px1 py1 px2 py2
+  set open 0
+  for {set x $px1} {$x <= $px2 && !$open} {incr x $step} {
+    for {set y $py1} {$y <= $py2 && !$open} {incr y $step} {
+      set open 1
+      foreach shape $shapes {
+        lassign $shape x1 y1 x2 y2
+        if {$x > $x1 - $clearance && $x < $x2 + $clearance && $y > $y1 - $clearance && $y < $y2 + $clearance} {
+          set open 0
+          break
+        }
+      }
+    }
+  }
+  if {!$open} {
+    dict set blocked $name 1
+  }
+}
+dict for {cluster names} $free {
+  dict set free $cluster [lmap name $names {expr {[dict exists $blocked $name] ? [continue] : $name}}]
+}
+puts "spares with a pin under another net's Metal2, left out: [dict size $blocked]"
+
 # cluster sites and the free clock sink that the tree stage reserved for each
 set sites [dict create]
 set handle [open $base/reports/spare_cells.tsv]
@@ -140,6 +271,18 @@ while {[gets $handle line] >= 0} {
   dict set sinks [string map {spare_ {}} $cluster] $clock_net
 }
 close $handle
+
+# a tap's net took a suffix at the finish stage, where nets named like an instance were renamed
+proc sink_net {cluster} {
+  set name [dict get $::sinks $cluster]
+  foreach candidate [list $name ${name}_net] {
+    set net [$::block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  error "the clock net $name of $cluster is not in the design"
+}
 
 # the nearest cluster that still has free spares of one of the sets of kinds, which are then taken; with a
 # target, the cluster near the point on the way to the target
@@ -351,12 +494,13 @@ foreach inst [list $inv $nor $buffer] {
 
 # mask register
 # each bit holds through a mux and is clocked from the free sink of its cluster, on an ungated core_clk
-# leaf. The bits are given clusters by the wire that they add: from the packet register, counted twice
+# leaf whose wiring stays below TopMetal1, since that net is routed again. The bits are given clusters by
+# the wire that they add: from the packet register, counted three times
 # since that net keeps its drive-1 register, and on to the link's accept. A greedy choice is improved by
 # moving or swapping bits while the sum falls.
 set candidates {}
 dict for {cluster names} $free {
-  if {[has_spares $cluster {flop mux}]} {
+  if {[has_spares $cluster {flop mux}] && ![on_top_metal [sink_net $cluster]]} {
     lappend candidates $cluster
   }
 }
@@ -367,7 +511,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set accept_point [center [[lindex [dict get $accept_loads $bit] 0] getInst]]
   foreach cluster $candidates {
     set site [dict get $sites $cluster]
-    dict set costs $bit $cluster [expr {2 * [distance $packet_point $site] + [distance $site $accept_point]}]
+    dict set costs $bit $cluster [expr {3 * [distance $packet_point $site] + [distance $site $accept_point]}]
   }
 }
 set placed [dict create]
@@ -413,7 +557,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
   if {$taken ne $cluster} {
     error "the spares of $cluster were taken"
   }
-  set clock [$block findNet [dict get $sinks $cluster]]
+  set clock [sink_net $cluster]
   set sink_count 0
   foreach iterm [$clock getITerms] {
     incr sink_count [$iterm isInputSignal]
@@ -482,7 +626,8 @@ dict for {link loads} $accept_loads {
 }
 
 # scan chain
-# the mask flops join the core_clk chain whose link passes nearest to them, in one run ordered by distance
+# the mask flops join a core_clk chain in one run, between the two registers that add the least wire, away
+# from the synchronizers
 proc chain_next {inst} {
   set pending [list [[$inst findITerm Q] getNet]]
   while {[llength $pending] > 0} {
@@ -506,10 +651,18 @@ proc chain_next {inst} {
 set handle [open $base/reports/scan_chains.txt]
 set chain_lines [split [string trim [read $handle]] "\n"]
 close $handle
-set centroid [list 0.0 0.0]
-foreach flop $flops {
-  lassign [center $flop] x y
-  set centroid [list [expr {[lindex $centroid 0] + $x / [llength $flops]}] [expr {[lindex $centroid 1] + $y / [llength $flops]}]]
+proc chain_order {point} {
+  set order {}
+  set remaining $::flops
+  while {[llength $remaining] > 0} {
+    set remaining [lsort -command [list apply {{point a b} {
+      expr {[distance [center $a] $point] < [distance [center $b] $point] ? -1 : 1}
+    }} $point] $remaining]
+    set remaining [lassign $remaining flop]
+    lappend order $flop
+    set point [center $flop]
+  }
+  return $order
 }
 set best ""
 set best_cost 1e9
@@ -526,9 +679,16 @@ foreach line $chain_lines {
     if {$following eq ""} {
       error "chain $index ends after $step registers, not $length"
     }
-    set cost [expr {[distance [center $current] $centroid] + [distance [center $following] $centroid]}]
+    if {[string match *reset.* [$current getName]] || [string match *sync* [$current getName]] \
+      || [string match *reset.* [$following getName]] || [string match *sync* [$following getName]]} {
+      set current $following
+      continue
+    }
+    set order [chain_order [center $current]]
+    set cost [expr {[distance [center $current] [center [lindex $order 0]]] \
+      + [distance [center [lindex $order end]] [center $following]]}]
     if {$cost < $best_cost} {
-      set best [list $index $current $following]
+      set best [list $index $current $following $order]
       set best_cost $cost
     }
     set current $following
@@ -537,19 +697,7 @@ foreach line $chain_lines {
     error "chain $index ends at [$current getName], not $last"
   }
 }
-lassign $best chain_index before after
-set order {}
-set point [center $before]
-set remaining $flops
-while {[llength $remaining] > 0} {
-  set remaining [lsort -command {apply {{a b} {
-    upvar point point
-    expr {[distance [center $a] $point] < [distance [center $b] $point] ? -1 : 1}
-  }}} $remaining]
-  set remaining [lassign $remaining flop]
-  lappend order $flop
-  set point [center $flop]
-}
+lassign $best chain_index before after order
 set scan_net [[$after findITerm SCD] getNet]
 foreach flop $order {
   connect $flop SCD $scan_net
@@ -567,9 +715,83 @@ foreach line $chain_lines {
 }
 close $handle
 
+# earlier rounds
+# each round after the first takes the antenna and router reports of every round before it. A gate input
+# over its antenna ratio gets the diode of the nearest cluster that has one free, and a held net that the
+# router could not keep clear of a changed net is routed again with the change.
+set violations [dict create]
+set crowding [dict create]
+for {set earlier 1} {$earlier < $round} {incr earlier} {
+  set handle [open $reports/meco_${earlier}_antennas.rpt]
+  set net_name ""
+  set inst_name ""
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {[regexp {^Net: (\S+)$} $line -> net_name]} {
+      continue
+    }
+    if {[regexp {^Pin: +(\S+)/(\S+) } $line -> inst_name]} {
+      continue
+    }
+    if {[string match "*(VIOLATED)*" $line]} {
+      dict set violations [list $net_name $inst_name] 1
+    }
+  }
+  close $handle
+  set handle [open $reports/meco_${earlier}_route_drc.rpt]
+  foreach line [split [read $handle] "\n"] {
+    foreach {-> net_name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set crowding $net_name 1
+    }
+  }
+  close $handle
+}
+foreach entry [dict keys $violations] {
+  lassign $entry net_name inst_name
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "an antenna report names net $net_name, which is not in the design"
+  }
+  lassign [take_spares [center [find_inst $inst_name]] {diode}] cluster diode
+  connect $diode A $net
+  use $diode "antenna diode of $net_name at $inst_name"
+}
+foreach net_name [dict keys $crowding] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "a router report names net $net_name, which is not in the design"
+  }
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    error "the router could not keep the change clear of $net_name"
+  }
+  dict set changed $net_name 1
+}
+puts "from earlier rounds: [dict size $violations] antenna diodes, [dict size $crowding] nets in router violations"
+
+# a tie net that runs over a pin of a spare taken into use is routed again as well, and so are all the tie
+# nets of a cluster whose spares are used, since their pins stand side by side and a tie net routed alone
+# beside the held others can find no clean way in
+foreach entry $used {
+  set name [lindex $entry 0]
+  if {[dict exists $tie_crossings $name]} {
+    foreach tie_net [dict keys [dict get $tie_crossings $name]] {
+      dict set changed $tie_net 1
+    }
+  }
+  regexp {^spare_(c\d+)_} $name -> cluster
+  for {set index 0} {[set tie [$block findInst spare_${cluster}_tie$index]] ne "NULL"} {incr index} {
+    if {[output_net $tie] ne "NULL"} {
+      dict set changed [[output_net $tie] getName] 1
+    }
+  }
+}
+
 # changed nets lose their wiring, which the route stage makes anew
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
+  if {[on_top_metal $net]} {
+    error "changed net $name has wiring on TopMetal1"
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -578,10 +800,10 @@ foreach entry $used {
   [find_inst [lindex $entry 0]] setDoNotTouch 1
 }
 
-set handle [open $reports/meco_nets.txt w]
+set handle [open $reports/meco_${round}_nets.txt w]
 puts $handle [join [lsort [dict keys $changed]] "\n"]
 close $handle
-set handle [open $reports/meco_spares.tsv w]
+set handle [open $reports/meco_${round}_spares.tsv w]
 puts $handle "instance\tmaster\tx_um\ty_um\tuse"
 foreach entry $used {
   lassign $entry name master x y role
@@ -590,5 +812,5 @@ foreach entry $used {
 close $handle
 puts "[llength $used] spares used, [dict size $changed] nets changed"
 
-write_db $build/6_meco_1_patch.odb
-write_def $build/6_meco_1_patch.def
+write_db $build/6_meco_${round}_patch.odb
+write_def $build/6_meco_${round}_patch.def
