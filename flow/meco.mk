@@ -15,7 +15,7 @@ MECO_PATCH_INPUTS = $(COMMON) flow/meco_patch.tcl $(MECO_BASE)/6_final.odb $(MEC
   $(MECO_BASE)/reports/spare_sinks.tsv $(MECO_BASE)/reports/scan_chains.txt
 # each round after the first joins spare diodes where the routes before it broke an antenna ratio, and routes
 # again the held nets that they could not keep clear of
-MECO_ROUNDS = 3
+MECO_ROUNDS = 4
 MECO_VIEWS = $(addprefix $(MECO_BUILD)/,6_final_slow.spef 6_final_typ.spef 6_final_fast.spef reports/final_report.txt \
   6_final.gds layout_final.png)
 
@@ -51,13 +51,15 @@ endef
 $(MECO_BUILD)/6_meco_1_%: export MECO_ROUND := 1
 $(MECO_BUILD)/6_meco_2_%: export MECO_ROUND := 2
 $(MECO_BUILD)/6_meco_3_%: export MECO_ROUND := 3
+$(MECO_BUILD)/6_meco_4_%: export MECO_ROUND := 4
 $(MECO_BUILD)/6_meco_%: private BUILD = $(MECO_BUILD)
 $(eval $(call meco_round,1,,))
 $(eval $(call meco_round,2,$(MECO_BUILD)/6_meco_1_splice.odb,$(addprefix $(MECO_BUILD)/reports/meco_1_,antennas.rpt route_drc.rpt)))
 $(eval $(call meco_round,3,$(MECO_BUILD)/6_meco_2_splice.odb,$(addprefix $(MECO_BUILD)/reports/meco_,1_antennas.rpt 1_route_drc.rpt 2_antennas.rpt 2_route_drc.rpt)))
+$(eval $(call meco_round,4,$(MECO_BUILD)/6_meco_3_splice.odb,$(addprefix $(MECO_BUILD)/reports/meco_,1_antennas.rpt 1_route_drc.rpt 2_antennas.rpt 2_route_drc.rpt 3_antennas.rpt 3_route_drc.rpt)))
 
 # the last round's splice writes the revision's final database and netlist
-$(MECO_BUILD)/6_final.odb $(MECO_BUILD)/6_final.def $(MECO_BUILD)/6_final.v: $(MECO_BUILD)/6_meco_3_splice.odb
+$(MECO_BUILD)/6_final.odb $(MECO_BUILD)/6_final.def $(MECO_BUILD)/6_final.v: $(MECO_BUILD)/6_meco_4_splice.odb
 	@test -f $@
 endif
 

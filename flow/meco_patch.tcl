@@ -447,37 +447,45 @@ if {$take eq ""} {
 }
 puts "take: [$take getName]"
 
-# address 8
-set address_point {0 0}
+# address 8 and the load strobe
+# a rerouted net loses the layers that kept its antennas in bounds, so the change taps short nets where it
+# can: the inverse of each address bit from the inverters beside the configuration decode, rather than the
+# long nets of the packet register. One cluster beside the take builds mask_load = take and address 8.
+proc driver_of {net} {
+  return [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+}
+set take_point [center [[driver_of $take] getInst]]
+set inverse {}
 foreach net $address {
-  set point [center [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]]
-  set address_point [list [expr {[lindex $address_point 0] + [lindex $point 0] / 4}] [expr {[lindex $address_point 1] + [lindex $point 1] / 4}]]
+  set best ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[$inst getMaster] getName]] && ($best eq "" \
+      || [distance [center $inst] $take_point] < [distance [center [$best getInst]] $take_point])} {
+      set best [driver_of [output_net $inst]]
+    }
+  }
+  if {$best eq ""} {
+    error "no inverter of [$net getName]"
+  }
+  lappend inverse [$best getNet]
 }
-lassign $address bit28 bit29 bit30 bit31
-lassign [take_spares $address_point {nor inv aoi nand}] cluster nor inv aoi nand
-set low_bits [new_net meco_address_low_zero]
-connect $nor A $bit28
-connect $nor B $bit29
-connect $nor Y $low_bits
-set bit31_low [new_net meco_address_bit31_low]
-connect $inv A $bit31
-connect $inv Y $bit31_low
-set high_bits [new_net meco_address_high_eight]
-connect $aoi A1 $bit31_low
-connect $aoi A2 $bit31_low
-connect $aoi B1 $bit30
-connect $aoi Y $high_bits
+lassign $inverse bit28_low bit29_low bit30_low bit31_low
+lassign [take_spares $take_point {nand aoi oai inv nor buf}] cluster nand aoi oai inv nor buffer
+set low_either [new_net meco_address_low_either]
+connect $nand A $bit29_low
+connect $nand B $bit28_low
+connect $nand Y $low_either
+set high_bit [new_net meco_address_eight_of_three]
+connect $aoi A1 $low_either
+connect $aoi A2 $low_either
+connect $aoi B1 $bit31_low
+connect $aoi Y $high_bit
 set not_address [new_net meco_address_not_eight]
-connect $nand A $low_bits
-connect $nand B $high_bits
-connect $nand Y $not_address
-foreach inst [list $nor $inv $aoi $nand] {
-  use $inst "address 8"
-}
-
-# load strobe, the take of a packet at address 8
-set take_driver [lindex [lmap iterm [$take getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-lassign [take_spares [center [$take_driver getInst]] {inv nor buf}] cluster inv nor buffer
+connect $oai A1 $high_bit
+connect $oai A2 $high_bit
+connect $oai B1 $bit30_low
+connect $oai Y $not_address
 set take_low [new_net meco_take_low]
 connect $inv A $take
 connect $inv Y $take_low
@@ -488,16 +496,48 @@ connect $nor Y $load_strobe
 set mask_load [new_net u_config.mask_load]
 connect $buffer A $load_strobe
 connect $buffer X $mask_load
+foreach inst [list $nand $aoi $oai] {
+  use $inst "address 8"
+}
 foreach inst [list $inv $nor $buffer] {
   use $inst "load strobe"
 }
 
 # mask register
 # each bit holds through a mux and is clocked from the free sink of its cluster, on an ungated core_clk
-# leaf whose wiring stays below TopMetal1, since that net is routed again. The bits are given clusters by
-# the wire that they add: from the packet register, counted three times
-# since that net keeps its drive-1 register, and on to the link's accept. A greedy choice is improved by
-# moving or swapping bits while the sum falls.
+# leaf whose wiring stays below TopMetal1, since that net is routed again. A packet bit is tapped from the
+# packet register's net at its pin nearest the cluster, through a spare buffer there when that pin is more
+# than 500 um away. The bits are given clusters by the wire that they add: from that pin (counted three
+# times, since the packet net keeps its drive-1 register), on to the link's accept, and from the load
+# strobe. A greedy choice is improved by moving or swapping bits while the sum falls.
+set long_reach 300.0
+set far_tap 500.0
+proc packet_taps {bit} {
+  return [list [register_q [list "u_config.packet\\\[$bit\\\]\$_DFF_PN0_"]]]
+}
+proc nearest_tap {taps point} {
+  set best ""
+  foreach net $taps {
+    lassign $point x1 y1
+    lassign $point x2 y2
+    set near ""
+    foreach iterm [$net getITerms] {
+      lassign [center [$iterm getInst]] x y
+      set x1 [expr {min($x1, $x)}]
+      set y1 [expr {min($y1, $y)}]
+      set x2 [expr {max($x2, $x)}]
+      set y2 [expr {max($y2, $y)}]
+      if {$near eq "" || [distance [list $x $y] $point] < [distance [center $near] $point]} {
+        set near [$iterm getInst]
+      }
+    }
+    set span [expr {$x2 - $x1 + $y2 - $y1}]
+    if {$best eq "" || $span < [lindex $best 1]} {
+      set best [list $net $span $near]
+    }
+  }
+  return $best
+}
 set candidates {}
 dict for {cluster names} $free {
   if {[has_spares $cluster {flop mux}] && ![on_top_metal [sink_net $cluster]]} {
@@ -506,12 +546,13 @@ dict for {cluster names} $free {
 }
 set costs [dict create]
 for {set bit 0} {$bit < 8} {incr bit} {
-  set packet [register_q [list "u_config.packet\\\[$bit\\\]\$_DFF_PN0_"]]
-  set packet_point [center [[lindex [lmap iterm [$packet getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]]
+  set taps [packet_taps $bit]
   set accept_point [center [[lindex [dict get $accept_loads $bit] 0] getInst]]
   foreach cluster $candidates {
     set site [dict get $sites $cluster]
-    dict set costs $bit $cluster [expr {3 * [distance $packet_point $site] + [distance $site $accept_point]}]
+    set tap_inst [lindex [nearest_tap $taps $site] 2]
+    dict set costs $bit $cluster [expr {3 * [distance [center $tap_inst] $site] + [distance $site $accept_point] \
+      + [distance $site $take_point]}]
   }
 }
 set placed [dict create]
@@ -551,7 +592,6 @@ while {$improved} {
 }
 set flops {}
 for {set bit 0} {$bit < 8} {incr bit} {
-  set packet [register_q [list "u_config.packet\\\[$bit\\\]\$_DFF_PN0_"]]
   set cluster [dict get $placed $bit]
   lassign [take_spares [dict get $sites $cluster] {flop mux}] taken flop mux
   if {$taken ne $cluster} {
@@ -568,6 +608,15 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set next [new_net "u_config.link_mask_next\\\[$bit\\\]"]
   set mask [new_net "u_config.link_mask\\\[$bit\\\]"]
   connect $mux A0 $mask
+  lassign [nearest_tap [packet_taps $bit] [center $mux]] packet span tap_inst
+  if {[distance [center $tap_inst] [center $mux]] > $far_tap} {
+    lassign [take_spares [center $tap_inst] {buf} [center $mux]] buffer_cluster buffer
+    set remote [new_net "u_config.packet_remote\\\[$bit\\\]"]
+    connect $buffer A $packet
+    connect $buffer X $remote
+    use $buffer "packet bit $bit to link_mask\[$bit\]"
+    set packet $remote
+  }
   connect $mux A1 $packet
   connect $mux S $mask_load
   connect $mux X $next
@@ -583,7 +632,6 @@ for {set bit 0} {$bit < 8} {incr bit} {
 # the valid bit passes while the mask bit is 0: a nor of its inverse and the mask bit, or a mux to its
 # tied-low input, from the nearest cluster that has either; a mask bit beyond reach is driven through its
 # flop cluster's buffer
-set long_reach 300.0
 dict for {link loads} $accept_loads {
   set load [lindex $loads 0]
   set valid [$load getNet]
@@ -721,6 +769,7 @@ close $handle
 # router could not keep clear of a changed net is routed again with the change.
 set violations [dict create]
 set crowding [dict create]
+set markers {}
 for {set earlier 1} {$earlier < $round} {incr earlier} {
   set handle [open $reports/meco_${earlier}_antennas.rpt]
   set net_name ""
@@ -743,8 +792,36 @@ for {set earlier 1} {$earlier < $round} {incr earlier} {
     foreach {-> net_name} [regexp -all -inline {net:(\S+)} $line] {
       dict set crowding $net_name 1
     }
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend markers [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+    }
   }
   close $handle
+}
+
+# the held nets with a wire within 2 um of a router violation are routed again too, so that the router
+# has room there and does not meet the next held net; those on TopMetal1 stay held
+set reach [expr {round(2.0 * $dbu)}]
+if {[llength $markers]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $crowding [$net getName]]} {
+      continue
+    }
+    set shapes [wire_shapes $net]
+    if {[lsearch -index 0 $shapes TopMetal1] >= 0} {
+      continue
+    }
+    foreach shape $shapes {
+      lassign $shape layer x1 y1 x2 y2
+      foreach marker $markers {
+        lassign $marker mx1 my1 mx2 my2
+        if {$layer in {Metal1 Metal2 Metal3} && $x1 < $mx2 + $reach && $x2 > $mx1 - $reach \
+          && $y1 < $my2 + $reach && $y2 > $my1 - $reach} {
+          dict set crowding [$net getName] 1
+        }
+      }
+    }
+  }
 }
 foreach entry [dict keys $violations] {
   lassign $entry net_name inst_name
