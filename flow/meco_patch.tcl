@@ -333,6 +333,48 @@ proc take_spares {point choices {target ""}} {
   return [concat $cluster $taken]
 }
 
+# earlier rounds
+# each round after the first takes the antenna and router reports of every round before it. A gate input
+# over its antenna ratio gets the diode of the nearest cluster that has one free. A held net that the router
+# could not keep clear of a changed net is routed again with the change, unless it is a tie net: then its
+# cluster is left out, since the base's routes there leave no other way to its pins.
+set violations [dict create]
+set crowding [dict create]
+set excluded [dict create]
+for {set earlier 1} {$earlier < $round} {incr earlier} {
+  set handle [open $reports/meco_${earlier}_antennas.rpt]
+  set net_name ""
+  set inst_name ""
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {[regexp {^Net: (\S+)$} $line -> net_name]} {
+      continue
+    }
+    if {[regexp {^Pin: +(\S+)/(\S+) } $line -> inst_name]} {
+      continue
+    }
+    if {[string match "*(VIOLATED)*" $line]} {
+      dict set violations [list $net_name $inst_name] 1
+    }
+  }
+  close $handle
+  set handle [open $reports/meco_${earlier}_route_drc.rpt]
+  foreach line [split [read $handle] "\n"] {
+    foreach {-> net_name} [regexp -all -inline {net:(\S+)} $line] {
+      if {[regexp {^spare_(c\d+)_tie\d+_low$} $net_name -> cluster]} {
+        dict set excluded $cluster 1
+      } else {
+        dict set crowding $net_name 1
+      }
+    }
+  }
+  close $handle
+}
+foreach cluster [dict keys $excluded] {
+  dict set free $cluster {}
+}
+puts "from earlier rounds: [dict size $violations] antenna pins, [dict size $crowding] nets in router violations, clusters left out: [lsort [dict keys $excluded]]"
+
 # connections, with every net whose pins change kept for rerouting
 set changed [dict create]
 set used {}
@@ -763,66 +805,7 @@ foreach line $chain_lines {
 }
 close $handle
 
-# earlier rounds
-# each round after the first takes the antenna and router reports of every round before it. A gate input
-# over its antenna ratio gets the diode of the nearest cluster that has one free, and a held net that the
-# router could not keep clear of a changed net is routed again with the change.
-set violations [dict create]
-set crowding [dict create]
-set markers {}
-for {set earlier 1} {$earlier < $round} {incr earlier} {
-  set handle [open $reports/meco_${earlier}_antennas.rpt]
-  set net_name ""
-  set inst_name ""
-  foreach line [split [read $handle] "\n"] {
-    set line [string trim $line]
-    if {[regexp {^Net: (\S+)$} $line -> net_name]} {
-      continue
-    }
-    if {[regexp {^Pin: +(\S+)/(\S+) } $line -> inst_name]} {
-      continue
-    }
-    if {[string match "*(VIOLATED)*" $line]} {
-      dict set violations [list $net_name $inst_name] 1
-    }
-  }
-  close $handle
-  set handle [open $reports/meco_${earlier}_route_drc.rpt]
-  foreach line [split [read $handle] "\n"] {
-    foreach {-> net_name} [regexp -all -inline {net:(\S+)} $line] {
-      dict set crowding $net_name 1
-    }
-    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
-      lappend markers [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
-    }
-  }
-  close $handle
-}
-
-# the held nets with a wire within 2 um of a router violation are routed again too, so that the router
-# has room there and does not meet the next held net; those on TopMetal1 stay held
-set reach [expr {round(2.0 * $dbu)}]
-if {[llength $markers]} {
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $crowding [$net getName]]} {
-      continue
-    }
-    set shapes [wire_shapes $net]
-    if {[lsearch -index 0 $shapes TopMetal1] >= 0} {
-      continue
-    }
-    foreach shape $shapes {
-      lassign $shape layer x1 y1 x2 y2
-      foreach marker $markers {
-        lassign $marker mx1 my1 mx2 my2
-        if {$layer in {Metal1 Metal2 Metal3} && $x1 < $mx2 + $reach && $x2 > $mx1 - $reach \
-          && $y1 < $my2 + $reach && $y2 > $my1 - $reach} {
-          dict set crowding [$net getName] 1
-        }
-      }
-    }
-  }
-}
+# diodes and crowded nets of earlier rounds
 foreach entry [dict keys $violations] {
   lassign $entry net_name inst_name
   set net [$block findNet $net_name]
@@ -843,7 +826,6 @@ foreach net_name [dict keys $crowding] {
   }
   dict set changed $net_name 1
 }
-puts "from earlier rounds: [dict size $violations] antenna diodes, [dict size $crowding] nets in router violations"
 
 # a tie net that runs over a pin of a spare taken into use is routed again as well, and so are all the tie
 # nets of a cluster whose spares are used, since their pins stand side by side and a tie net routed alone
