@@ -336,8 +336,8 @@ proc take_spares {point choices {target ""}} {
 # earlier rounds
 # each round after the first takes the antenna and router reports of every round before it. A gate input
 # over its antenna ratio gets the diode of the nearest cluster that has one free. A held net that the router
-# could not keep clear of a changed net is routed again with the change, unless it is a tie net: then its
-# cluster is left out, since the base's routes there leave no other way to its pins.
+# could not keep clear of a changed net is routed again with the change, unless it is a tie net: then the
+# spares tied to it are left out, since the base's routes there leave no other way to its pins.
 set violations [dict create]
 set crowding [dict create]
 set excluded [dict create]
@@ -360,20 +360,30 @@ for {set earlier 1} {$earlier < $round} {incr earlier} {
   close $handle
   set handle [open $reports/meco_${earlier}_route_drc.rpt]
   foreach line [split [read $handle] "\n"] {
-    foreach {-> net_name} [regexp -all -inline {net:(\S+)} $line] {
-      if {[regexp {^spare_(c\d+)_tie\d+_low$} $net_name -> cluster]} {
-        dict set excluded $cluster 1
-      } else {
-        dict set crowding $net_name 1
-      }
+    set names [lmap {-> net_name} [regexp -all -inline {net:(\S+)} $line] {set net_name}]
+    set ties [lsearch -all -inline -regexp $names {^spare_c\d+_tie\d+_low$}]
+    foreach net_name [expr {[llength $ties] ? $ties : $names}] {
+      dict set [expr {[llength $ties] ? "excluded" : "crowding"}] $net_name 1
     }
   }
   close $handle
 }
-foreach cluster [dict keys $excluded] {
-  dict set free $cluster {}
+dict for {cluster names} $free {
+  set kept {}
+  foreach name $names {
+    set on_excluded 0
+    foreach iterm [[find_inst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [dict exists $excluded [[$iterm getNet] getName]]} {
+        set on_excluded 1
+      }
+    }
+    if {!$on_excluded} {
+      lappend kept $name
+    }
+  }
+  dict set free $cluster $kept
 }
-puts "from earlier rounds: [dict size $violations] antenna pins, [dict size $crowding] nets in router violations, clusters left out: [lsort [dict keys $excluded]]"
+puts "from earlier rounds: [dict size $violations] antenna pins, [dict size $crowding] nets in router violations, tie nets left out: [lsort [dict keys $excluded]]"
 
 # connections, with every net whose pins change kept for rerouting
 set changed [dict create]
@@ -827,20 +837,12 @@ foreach net_name [dict keys $crowding] {
   dict set changed $net_name 1
 }
 
-# a tie net that runs over a pin of a spare taken into use is routed again as well, and so are all the tie
-# nets of a cluster whose spares are used, since their pins stand side by side and a tie net routed alone
-# beside the held others can find no clean way in
+# a tie net that runs over a pin of a spare taken into use is routed again as well
 foreach entry $used {
   set name [lindex $entry 0]
   if {[dict exists $tie_crossings $name]} {
     foreach tie_net [dict keys [dict get $tie_crossings $name]] {
       dict set changed $tie_net 1
-    }
-  }
-  regexp {^spare_(c\d+)_} $name -> cluster
-  for {set index 0} {[set tie [$block findInst spare_${cluster}_tie$index]] ne "NULL"} {incr index} {
-    if {[output_net $tie] ne "NULL"} {
-      dict set changed [[output_net $tie] getName] 1
     }
   }
 }
