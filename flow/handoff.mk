@@ -96,7 +96,8 @@ $(eval $(call handoff_rules,handoff-eco,$(ECO_BUILD),$(HANDOFF_RUN)))
 else
 handoff-eco: handoff
 endif
-ifneq ($(abspath $(BUILD)),$(abspath $(MECO_BUILD)))
+# the meco revision's tree is made by the eco rules with ECO_BUILD set to its folder, which then has its rules
+ifeq ($(filter $(abspath $(MECO_BUILD)),$(abspath $(BUILD)) $(abspath $(ECO_BUILD))),)
 $(eval $(call handoff_rules,handoff-meco,$(MECO_BUILD),$(MECO_HANDOFF_RUN)))
 else
 handoff-meco: handoff
