@@ -798,10 +798,22 @@ foreach line $chain_lines {
   }
 }
 lassign $best chain_index before after order
+# a hop between two mask flops beyond reach goes through a spare buffer beside the first, since the flop's
+# drive-1 output would carry the whole wire
 set scan_net [[$after findITerm SCD] getNet]
+set previous ""
 foreach flop $order {
+  if {$previous ne "" && [distance [center $previous] [center $flop]] > $long_reach} {
+    lassign [take_spares [center $previous] {buf} [center $flop]] cluster buffer
+    set hop [new_net "meco_scan_hop_[llength $used]"]
+    connect $buffer A $scan_net
+    connect $buffer X $hop
+    use $buffer "scan hop from [$previous getName]"
+    set scan_net $hop
+  }
   connect $flop SCD $scan_net
   set scan_net [[$flop findITerm Q] getNet]
+  set previous $flop
 }
 connect $after SCD $scan_net
 puts "scan: chain $chain_index between [$before getName] and [$after getName], [llength $order] registers"
