@@ -72,6 +72,14 @@ alone (see Implementation plan, Spare cells). The clock-pin buffers change
 the pin loads, the clock figures and the timing views (see Clock budget for
 the chip).
 
+Release 1.4 adds the ``meco`` revision and changes neither the base nor
+``eco``. The ``meco`` revision's outline, pins, pin order, layers, LEF and
+power grid are the base's: its LEF equals the base's but for the header
+line, and its TopMetal1 and TopVia1 shapes, where the chip joins the grid
+and straps, are the base's shape for shape. Its timing views differ from
+the base's in their values, since the change reroutes about a hundred nets
+(see Implementation plan, Metal-only revision).
+
 Outline and layers
 ------------------
 
