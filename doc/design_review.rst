@@ -172,8 +172,11 @@ run.
      - The changed nets are routed in a session of their own, with every
        other net's wiring held as special wires and new routes on Metal2 to
        Metal5 only, and are then spliced into the patched database.
-     - frozen check of ``meco`` with TopMetal1 and TopVia1 among its layers
-       (release 1.4, not yet built)
+     - frozen check of ``meco`` with TopMetal1 and TopVia1 among its layers,
+       passed in runs m04 and f16; the splice stage's comparison of every
+       net outside the change with the base. Trial m01 found a reserved
+       clock sink on a net reaching TopMetal1, now refused by the patch
+       stage
    * - R14
      - A spare flop had no clock, reset or scan-enable load to join in
        metal. Leaves and the reset net drive eight loads, so a ninth broke
@@ -220,8 +223,9 @@ run.
      - serious
      - Every cluster holds an antenna diode and a buffer, and the
        metal-only stage calls no repair that inserts cells.
-     - antenna check of ``meco`` and its ``base_layers`` frozen check
-       (release 1.4, not yet built)
+     - antenna and ``base_layers`` frozen checks of ``meco``, passed in
+       runs m04 and f16, with five spare diodes and no cell added; the
+       capacitance limits met with nine spare buffers (electrical check)
    * - R18
      - One tie cell for a whole cluster would drive its 24 tied inputs, three
        times the library's fanout limit of 8.

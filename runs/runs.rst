@@ -287,3 +287,53 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - 0 (DRC), 0 (router)
      - 547,916
      - 37,055
+   * - m01
+     - 0ba42f1 (scratch folder, four threads)
+     - meco trial: route of the changed nets stopped at 22 violations at spare pins under other nets' Metal2; a clock net reaching TopMetal1 (``m01_meco_trials.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 22 (router)
+     - not counted
+     - not counted
+   * - m02
+     - e67984f (scratch folder, six threads)
+     - meco trial to GDS and sign-off without views: 29 checks passed, electrical failed on a packet bit at 390 fF (``m01_meco_trials.rst``)
+     - 0.126
+     - 0
+     - 0.218 slow, 0.056 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 547,920
+     - 37,055
+   * - m03
+     - c1a4088 and its forerunners (scratch folders, six threads)
+     - meco trials: router violations chased through held nets round after round (``m01_meco_trials.rst``)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1 to 3 (router)
+     - not counted
+     - not counted
+   * - m04
+     - 3bbc2ef (working checkout, eight threads, on run f14's base); first attempt at 82dddb7
+     - meco first build: four rounds, views, record's sign-off (``m04_first_build.rst``)
+     - 0.126
+     - 0
+     - 0.224 slow, 0.049 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 547,916
+     - 37,055
+   * - f16
+     - 32171e2 (clean checkout, empty build folder) for the base and eco revisions, 3bbc2ef for meco; release runs at 4e2565a
+     - GDS and views of the three revisions, equal to runs f14 (base, eco) and m04 (meco); release runs (``f16_release.rst``)
+     - 0.126
+     - 0
+     - 0.233 slow, 0.056 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 547,916
+     - 37,055
