@@ -6,32 +6,109 @@ eight chamber links, aligns them by bunch crossing in eight two-port
 512x32 SRAM buffers, cancels ghosts and out-of-time duplicates, and sends the
 best eight segments of every crossing east to the track finder, one crossing
 every three cycles. A 144-bit readout bus passes north to south through the
-outline on its own 100 MHz clock. Two revisions ship: the base, and `eco`,
+outline on its own 100 MHz clock. Three revisions ship: the base; `eco`,
 which keeps late segments under control bit `late_enable` and is built by a
-scripted change on the routed base database.
+scripted change on the routed base database; and `meco`, which adds a
+per-link mask (`link_mask`, configuration address 8) made in metal alone
+from the base's spare cells.
 
 <img src="runs/f14_routed_layout.png" width="420" alt="routed layout of runs f14 and f15, which are the same: SRAMs, placed cells, spare clusters in green, TopMetal1 wires and pin rows">
 
-Release 1.3 is the design of record: the base of the next mask set, with
-spare cells spread over the logic by a stated rule, so that a late change can
-be made in metal alone, and a buffer beside each clock pin. It changes no
-function. Its stage inputs are those of commit 9649aa4. The first build, run
-f14 (`runs/f14_first_build.rst`), made the committed views and the record
-(`runs/signoff.csv`, commit d8af0a4); the release build, run f15
-(`runs/f15_release.rst`), from a clean checkout of 9649aa4 and an empty
-build folder, reproduced run f14's DEF and netlist of both revisions byte
-for byte, and the release runs passed in it at f6a2a43. The outline
-and the pins are those of releases 1.1 and 1.2: die 2,109.12 x 1,693.44 um.
+Release 1.4 adds the `meco` revision to release 1.3, whose base and `eco`
+revisions it leaves as they are: the same stage inputs, rebuilt in the
+release build and found equal to release 1.3's byte for byte. The `meco`
+revision is a late change made the way a taped-out block takes one: in the
+metal layers alone, from release 1.3's spare cells, on its routed base
+database. Every cell of the base keeps its place (fill included), and
+TopMetal1 and TopVia1, the grid and straps that the chip joins, are
+unchanged. The first build, run m04 (`runs/m04_first_build.rst`), made the
+committed `meco` views and the record; the release build, run f16
+(`runs/f16_release.rst`), from a clean checkout and an empty build folder,
+reproduced all three revisions. Release 1.3's description follows below
+release 1.4's.
 
-**Both revisions are signed off.** The sign-off command's verdict under the
-release bars (`signoff run signoff/tsm.toml --release`) is SIGNOFF PASS for
-the base (`tsm`, 31 checks passed, the power goal among them:
-70.29 mW against at most 70.9 mW) and for the eco revision (`tsm-eco`,
-32 checks passed, 193 cells added against at most 200), with the
-committed views found equal to the ones built, and no item pending (there
-is no `signoff/pending`). The own checks pass on both revisions, the spare
-check among them. What sign-off noted without failing, and what was not
-checked, is listed below and in the run records.
+**All three revisions are signed off.** The sign-off command's verdict under
+the release bars (`signoff run signoff/tsm.toml --release`, with `-D
+variant=eco` and `-D variant=meco`) is SIGNOFF PASS for the base (`tsm`,
+31 checks passed, the power goal among them: 70.29 mW against at most
+70.9 mW), for the eco revision (`tsm-eco`, 32 checks passed, 193 cells
+added against at most 200) and for the meco revision (`tsm-meco`, 32
+checks passed, `frozen` with `base_layers` and TopMetal1 and TopVia1 among
+them), with the committed views found equal to the ones built, and no item
+pending (there is no `signoff/pending`). The own checks pass on the three
+revisions. What sign-off noted without failing, and what was not checked,
+is listed below and in the run records.
+
+## Release 1.4
+
+What release 1.4 adds to release 1.3, and how it was reached:
+
+* The `meco` revision's patches (`meco/`): specification (Interface, Link
+  mask), RTL (`link_mask` in the configuration block on the free-running
+  clock, and each link's accept cleared while its bit is 1), model, and
+  bench with four case sets of its own (`meco_config`, `meco_links`,
+  `meco_timing`, `meco_resets`). They apply to a copy of the sources, never
+  together with `eco/`. The twelve runs pass with coverage of 327 of 327
+  lines and 124 of 124 branches and mutants 30 of 30 (19 of 20 in control
+  logic), and the four meco runs fail on the unpatched RTL. CI runs the
+  revision's bench.
+* The metal-only stages (see the plan, Metal-only revision):
+  `flow/meco_patch.tcl` joins spares of the base by connection alone,
+  `flow/meco_route.tcl` routes the changed nets alone on Metal2 to Metal5 in
+  a session of its own from the patched DEF, with every other net's wiring
+  held as special wires, and `flow/meco_splice.tcl` copies their wiring into
+  the patched database and checks it against the base. They run in four
+  rounds, the later ones joining spare diodes and leaving out spares that
+  the router could not reach. No stage calls a repair that adds cells.
+* Trials m01 to m03 (`runs/m01_meco_trials.rst`) set the rules: 94 of the
+  696 spares have a pin under another net's Metal2, four clusters' reserved
+  sinks are on clock nets that reach TopMetal1, far drive-1 outputs broke a
+  capacitance limit, and routing held nets again chased violations through
+  the dense configuration decode. The first attempt of run m04 failed
+  sign-off's capacitance check on a 1.5 mm scan hop between two mask flops
+  (325.8 fF against 300), and such hops now go through a spare buffer.
+
+| `meco` (run m04, reproduced by run f16) | Result |
+|---|---|
+| spares used | 49 of 696: 8 `sdfrbpq_1` (the mask register, clusters c41, c38, c56, c54, c13, c16, c57, c11), 10 `mux2_1`, 7 `inv_1`, 6 `nor2_1`, 2 `a21oi_1`, 1 `o21ai_1`, 1 `nand2_1`, 9 `buf_4`, 5 `antennanp`; by place in `runs/m04_meco_change.txt` |
+| cells added, removed, moved or resized | none (sign-off's `frozen` with `base_layers`; the splice's own comparison) |
+| layers changed (masks) | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5; TopVia1 and TopMetal1 unchanged |
+| nets rerouted | 113, 28.5 mm of wire; every other net's wiring equal to the base's |
+| mask flops | clocked from the free sinks reserved for their clusters on ungated `core_clk` leaves, reset from `core_reset_n`, one run of eight in scan chain 5 (362 flops) |
+| setup, slow, `func` | WNS +0.126 ns, as the base (sign-off's slack check; every corner and both modes met) |
+| hold, slow and fast | +0.224 ns slow, +0.049 ns fast in the flow's final report; sign-off's worst hold slack +0.056 ns |
+| power (typical, `func`, the workload run) | 70.40 mW (base 70.29 mW) |
+| sign-off | SIGNOFF PASS `tsm-meco` under `--release` (32 checks: `frozen`, `equiv`, `rtl`, timing in both modes at every corner, `electrical`, `antenna`, DRC, LVS, IR, `rebuilt`, `record`); own checks passed (scan shift, four-state, clock report, cell count, spares, boundary timing, abstract) |
+
+What limited the masks: a pin that changes net changes Metal1 and Via1, and
+the nets that gain or lose a pin are routed again whole, so their base
+wiring on Metal4 and Metal5 goes and those masks change even where the new
+routes stay low. The change touches no TopVia1 or TopMetal1 shape.
+
+Weak in release 1.4:
+
+* the stages route a changed net again whole, so the packet bits' base nets
+  (up to 2.1 mm) lose the routes that kept their antenna ratios, and five
+  diodes and four rounds were needed; an incremental route of the new branch
+  alone was not available without moving held wires;
+* the router's markers and sign-off's DRC were compared only on layouts
+  without markers (runs m02 and m04, 0 and 0); the trials' leftover markers,
+  0.035 to 0.2 um wide beside held nets, were not run through the KLayout
+  deck, so whether they were real is not known;
+* the mask bits' clusters are chosen by a wire cost, not by timing; the
+  accept paths had over 4 ns of slack, and the change left setup at
+  +0.126 ns, but a tighter change would want the cost in time;
+* the flop of mask bit 7 stands in cluster c11, about 1 mm from the load
+  strobe's buffer and behind a buffered packet tap of about 0.7 mm, since the
+  clusters nearer the configuration block had no free flop and mux with a
+  reserved sink below TopMetal1;
+* four draws of mutants by hand (other seeds) left survivors in unchanged
+  base logic (a clock-gate enable, a buffer count without reset, the
+  `synced` term of the close strobe, one link's word phase), which the
+  locked base bench does not catch;
+* the meco stages repeat a few lines of shape between them (the wire shape
+  walk in the route and splice stages, the file headers), left as written
+  since the stage inputs were fixed before the release build.
 
 ## Release 1.3
 
@@ -127,14 +204,17 @@ Weak in release 1.3:
 | 1.1 | e1b51fc, where both release runs passed (their records are committed at 30ed164); run f07 | hand-off views committed and held to the layout (`rebuilt`, boundary timing, abstract); timing views with the block's on-chip variation; clock budget for the chip; congestion report under the build folder; the eco stage buffers base nets that its routing pushes past a limit | SIGNOFF PASS `tsm` (31 checks) and `tsm-eco` (32 checks) under `--release` |
 | 1.2 | 5f23514, where both release runs passed (their records are committed at 19277dc); run f10 | power 78.83 to 69.96 mW on the workload run: clock gates in the link channels (RTL), a clock tree of sized buffers without balancing loads, power recovery after the tree; power goal in the sign-off configuration; the eco patch names the netlist change's count source and close cycle | SIGNOFF PASS `tsm` (31 checks, goal `power_mw` <= 70.9 passed) and `tsm-eco` (32 checks) under `--release` |
 | 1.3 | f6a2a43, where both release runs passed (their records are committed at 50550cd); runs f14 (first build, record) and f15 (release build) | spare cells by a stated rule (58 clusters, 696 spares, 174 tie cells) with an own spare check; a buffer at each clock pin; reserved clock sinks for the spare flops; a post-route electrical stage; the eco stage buffers at the driver pin | SIGNOFF PASS `tsm` (31 checks, goal `power_mw` <= 70.9 passed at 70.29) and `tsm-eco` (32 checks, 193 cells added) under `--release` |
+| 1.4 | 4e2565a, where the three release runs passed (their records are committed at 57680cc); runs m04 (meco first build, record) and f16 (release build) | the `meco` revision: a link mask at configuration address 8, made in metal alone from 49 of release 1.3's spares on its routed base (base layers, TopMetal1 and TopVia1 unchanged), its own patches, bench cases, stages and sign-off configuration; base and `eco` unchanged | SIGNOFF PASS `tsm` (31 checks), `tsm-eco` (32 checks) and `tsm-meco` (32 checks, `frozen` with `base_layers`) under `--release` |
 
 Each release rebuilds from its commit with `make record` (whose figures the
 release's `runs/signoff.csv` holds) and `make release`. The layouts of
-releases 1.0, 1.1, 1.2 and 1.3 differ. Release 1.2's base was built twice
+releases 1.0, 1.1, 1.2 and 1.3 differ; release 1.4's base and eco layouts
+are release 1.3's. Release 1.2's base was built twice
 from clean checkouts at eight threads (runs f09 and f10), and so were both
 revisions of release 1.3 (run f13 carried on as run f14, and run f15); each
-pair came out the same, byte for byte. The figures below are those of
-release 1.3 (runs f14 and f15).
+pair came out the same, byte for byte, and release 1.4's release build
+(run f16) reproduced all three revisions of runs f14 and m04. The figures
+below are those of releases 1.3 and 1.4 (runs f14, f15, m04 and f16).
 
 ## Power
 
@@ -150,6 +230,7 @@ bench, whole, in mW:
 | leakage | 0.01 | 0.01 | 0.01 |
 | total `power_mw` | 78.83 | 69.96 | 70.29 |
 | eco revision | 78.95 | 70.06 | 70.40 |
+| meco revision (release 1.4, run m04) | | | 70.40 |
 
 Release 1.3 costs 0.33 mW over release 1.2: the clock network 0.13 mW
 (whose new cells are the clock-pin buffers and the tap buffers of the spare
@@ -247,6 +328,10 @@ in the integration notes.
 | typical | 1.514 (1.304 to 1.808) | 0.700 (0.646 to 0.733) | 1.095 | 0.419 |
 | fast | 1.016 (0.890 to 1.237) | 0.472 (0.438 to 0.492) | 0.714 | 0.302 |
 
+Release 1.4 keeps release 1.3's base and eco layouts (run f16 rebuilt
+them byte for byte), so their figures stand. The meco revision's figures are
+in its table under Release 1.4.
+
 The eco revision is built by `flow/eco.tcl` on the routed base database of
 the same run, and sign-off proves it equal to the patched RTL:
 
@@ -305,7 +390,8 @@ Not checked, or weak, as known at release 1.3 (besides the items above):
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | plan, interface, integration notes, design review |
-| `handoff/` | the committed hand-off views of the base (`base/`) and the eco revision (`eco/`) |
+| `handoff/` | the committed hand-off views of the base (`base/`), the eco revision (`eco/`) and the meco revision (`meco/`) |
+| `eco/`, `meco/` | the patches of each revision (specification, RTL, model, bench), applied by make to a copy of the sources |
 | `runs/` | run table and records |
 
 ## Building
@@ -318,16 +404,17 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/tsm.toml --only lock,design,bench,mutants,coverage`, then the flow through detailed placement with the spare cells, and the constraint, floorplan and early sign-off checks on it |
+| `make ci` | the test command: `signoff run signoff/tsm.toml --only lock,design,bench,mutants,coverage`, the meco revision's bench (`-D variant=meco --only design,bench`), then the flow through detailed placement with the spare cells, and the constraint, floorplan and early sign-off checks on it |
 | `make report` | synthesis through detailed placement, reports and layout picture |
-| `make signoff` | every stage to GDS, then `signoff run signoff/tsm.toml` and the own checks, then the same for the eco revision (`make eco-signoff`) |
+| `make signoff` | every stage to GDS, then `signoff run signoff/tsm.toml` and the own checks, then the same for the eco and meco revisions (`make eco-signoff`, `make meco-signoff`) |
+| `make meco-signoff` | the metal-only stages on the routed base (`make meco-stage`: four rounds of patch, route and splice), its views, `signoff run signoff/tsm.toml -D variant=meco` and the own checks on it |
 | `make eco-signoff` | the eco stage on the routed base, its views, the cell count, `signoff run signoff/tsm.toml -D variant=eco` and the own checks on it |
 | `make own-checks` | scan shift simulation, four-state simulation, clock report, cell count, spare cells, boundary timing of the committed views, abstract against the GDS |
 | `make own-checks-bad` | each own check on its bad inputs, which it must fail |
-| `make record` | `make signoff` with `--record`: both revisions' figures go to `runs/signoff.csv` |
-| `make release` | once that record is committed: the views of both revisions, then `signoff run --release` on both |
-| `make handoff`, `make handoff-eco` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC and pin order of each revision, in its build folder |
-| `make views` | copies the small views of both revisions to `handoff/base` and `handoff/eco`, to be committed |
+| `make record` | `make signoff` with `--record`: every revision's figures go to `runs/signoff.csv` |
+| `make release` | once that record is committed: the views of the three revisions, then `signoff run --release` on each |
+| `make handoff`, `make handoff-eco`, `make handoff-meco` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC and pin order of each revision, in its build folder |
+| `make views` | copies the small views of the revisions to `handoff/base`, `handoff/eco` and `handoff/meco`, to be committed |
 
 Builds go to `build/tsm` (set `BUILD=` for another folder). A stage is
 rebuilt when the content of its inputs changes.
