@@ -3,8 +3,8 @@ HANDOFF_FILES = tsm.gds tsm.lef tsm.v $(HANDOFF_CORNERS:%=tsm_%.lib) $(HANDOFF_C
   tsm_func.sdc tsm_shift.sdc tsm_pin_order.csv
 # the small views that are committed under handoff/, and the run that the committed ones come from
 HANDOFF_VIEWS = tsm.lef $(HANDOFF_CORNERS:%=tsm_%.lib) tsm_func.sdc tsm_shift.sdc tsm_pin_order.csv
-HANDOFF_RUN = f14
-MECO_HANDOFF_RUN = m04
+HANDOFF_RUN = f17
+MECO_HANDOFF_RUN = f17
 ECO_BUILD ?= build/tsm_eco
 MECO_BUILD ?= build/tsm_meco
 

@@ -166,7 +166,10 @@ module tsm_crossing (
 
   // empty reads
   // an offset change is reported while the read in the same crossing still
-  // uses the old offset, so the reload waits for the next read.
+  // uses the old offset, so the reload waits for the next read. A
+  // resynchronization loads the count from the offset register, which the
+  // reads after it use: read_offset may still hold the value from before a
+  // packet decoded in the phase 0 just ended.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reload_pending <= 1'b0;
@@ -176,7 +179,7 @@ module tsm_crossing (
       reload_pending <= offset_change || (reload_pending && !read_second);
       if (read_second) begin
         if (resync || reload_pending) begin
-          empty_count <= read_offset - 8'd1;
+          empty_count <= (resync ? offset : read_offset) - 8'd1;
           marked_empty <= 1'b1;
         end else if (empty_count != 8'd0) begin
           empty_count <= empty_count - 8'd1;
