@@ -73,6 +73,49 @@ foreach {port cell} $clock_pin_buffers {
   }
   set x [expr {min(max($x, $row_left), $row_right - $width)}]
   set x [expr {$row_left + ceil(($x - $row_left) / $track_pitch_x - 1e-6) * $track_pitch_x}]
+
+  # a locked spare can stand on that spot, and the legalizer moves neither (run f17's first pass), so the
+  # buffer takes the nearest free site of the row
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {$inst eq $buffer || [$inst getPlacementStatus] ni {LOCKED FIRM}} {
+      continue
+    }
+    set inst_box [$inst getBBox]
+    if {[microns [$inst_box yMin]] < $y + $row_height - 1e-3 && [microns [$inst_box yMax]] > $y + 1e-3} {
+      lappend fixed [list [microns [$inst_box xMin]] [microns [$inst_box xMax]]]
+    }
+  }
+  set start $x
+  for {set step 0} {$step < 1000} {incr step} {
+    set free ""
+    foreach candidate [list [expr {$start + $step * $track_pitch_x}] [expr {$start - $step * $track_pitch_x}]] {
+      if {$candidate < $row_left - 1e-3 || $candidate + $width > $row_right + 1e-3} {
+        continue
+      }
+      set overlap 0
+      foreach span $fixed {
+        if {$candidate < [lindex $span 1] - 1e-3 && $candidate + $width > [lindex $span 0] + 1e-3} {
+          set overlap 1
+          break
+        }
+      }
+      if {!$overlap} {
+        set free $candidate
+        break
+      }
+    }
+    if {$free ne ""} {
+      set x $free
+      break
+    }
+  }
+  if {$step == 1000} {
+    error "no free site for [$buffer getName] in the row nearest $port"
+  }
+  if {$step > 0} {
+    puts "[$buffer getName] moved [format %.2f [expr {$x - $start}]] um along its row, clear of a fixed cell"
+  }
   $buffer setOrient $orient
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus FIRM
