@@ -130,6 +130,8 @@ check-floorplan:
 
 ci:
 	signoff run signoff/tsm.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
+	@$(MAKE) --no-print-directory eco-design
+	signoff run signoff/tsm.toml -D variant=eco --only design,bench --out $(BUILD)/signoff_ci_eco
 	@$(MAKE) --no-print-directory meco-design
 	signoff run signoff/tsm.toml -D variant=meco --only design,bench --out $(BUILD)/signoff_ci_meco
 	@$(MAKE) --no-print-directory ci-flow

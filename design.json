@@ -28,7 +28,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=orbit", "+test=positions", "+test=config", "+test=resets", "+test=offset", "+test=resync", "+test=pairs", "+test=scan"]
+    "plusargs": ["+test=workload", "+test=orbit", "+test=positions", "+test=config", "+test=resets", "+test=offset", "+test=resync", "+test=pairs", "+test=scan", "+test=offset_resync"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tsm_model.py",

@@ -258,8 +258,8 @@ run.
        speaks of the words presented at the pins, and covers the orbit's end
        and a resynchronization.
      - ``meco`` bench runs ``meco_links`` (link 0 masked while its
-       packets still apply), ``meco_timing`` (words in crossings *n* - 1 and
-       *n* + 1 of each change, three changes around an orbit end) and
+       packets still apply, then words in crossings *n* - 1 and *n* + 1 of
+       each change and three changes around an orbit end) and
        ``meco_resets`` (resynchronizations keep the mask, core resets clear
        it); they pass on the patched RTL and fail on the unpatched one
    * - R22

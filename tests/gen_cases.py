@@ -549,6 +549,73 @@ def resync():
     return scenario
 
 
+# crossings sent since an earlier length of the model's list are first, first + 1 and so on
+def check_sent_from(scenario, since, first, number):
+    sent = scenario.model.sent[since:]
+    if sent != list(range(first, first + number)):
+        raise AssertionError(f"{scenario.name}: crossings {sent[:4]} sent from crossing {first} expected")
+
+
+# offset packet in crossing n, link_sync in a phase of crossing n + distance, then the new offset's empty reads
+def offset_then_sync(scenario, value, phase, distance=1, margin=8):
+    scenario.to_phase(0)
+    scenario.packets_now([packet(1, value)])
+    scenario.crossings(distance)
+    scenario.cycles(phase)
+    resync = scenario.model.count(1)[2]
+
+    # a link_sync in the cycle after the packet comes before the new offset reaches a read, so the
+    # change starts one crossing after the resynchronization and decides the first crossing sent
+    first = resync + 1 if distance == 1 and phase == 0 else resync
+    since = len(scenario.model.sent)
+    scenario.sync()
+    scenario.crossings(first - resync + value + margin)
+    check_sent_from(scenario, since, first, margin)
+
+
+# link_sync, then an offset packet in the crossing of the resynchronization or a later one
+def sync_then_offset(scenario, value, delay, margin=8):
+    scenario.to_phase(0)
+    first = scenario.model.count(1)[2] + delay + 2
+    since = len(scenario.model.sent)
+    scenario.sync()
+    scenario.crossings(delay)
+    scenario.packets_now([packet(1, value)])
+    scenario.crossings(value + margin + 2)
+    check_sent_from(scenario, since, first, margin)
+
+
+# an offset change and a resynchronization within one offset, raised and lowered, full traffic
+def offset_resync():
+    scenario = Scenario("offset_resync", 15)
+    start(scenario)
+    scenario.packets_now([packet(2, 40 | 20 << 12), packet(3, 1000)])
+    scenario.crossings(40)
+
+    # each pair raised and lowered, link_sync in phase 1 and in phase 2 after the packet
+    for low, high in ((32, 33), (31, 64), (20, 40), (17, 100), (16, 255)):
+        if scenario.model.config.offset != low:
+            offset_then_sync(scenario, low, 1)
+        offset_then_sync(scenario, high, 1)
+        offset_then_sync(scenario, low, 2)
+        offset_then_sync(scenario, high, 2)
+        offset_then_sync(scenario, low, 1)
+
+    # link_sync in phase 0 after the packet, and two crossings after it
+    offset_then_sync(scenario, 24, 0)
+    offset_then_sync(scenario, 40, 0)
+    offset_then_sync(scenario, 24, 1, distance=2)
+    offset_then_sync(scenario, 40, 2, distance=2)
+
+    # the packet in the crossing of the resynchronization and after it
+    sync_then_offset(scenario, 20, 0)
+    sync_then_offset(scenario, 36, 0)
+    sync_then_offset(scenario, 18, 5)
+    sync_then_offset(scenario, 30, 3)
+    scenario.drain()
+    return scenario
+
+
 # every ghost pair and every segment against every winner rank, at the window edges
 def pairs():
     scenario = Scenario("pairs", 8, QUIET)
@@ -641,7 +708,8 @@ def main():
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args()
     builders = {"workload": workload, "orbit": orbit, "positions": positions, "config": config,
-                "resets": resets, "offset": offset, "resync": resync, "pairs": pairs, "scan": scan}
+                "resets": resets, "offset": offset, "resync": resync, "pairs": pairs, "scan": scan,
+                "offset_resync": offset_resync}
     for name, builder in builders.items():
         if arguments.names and name not in arguments.names:
             continue

@@ -404,7 +404,7 @@ SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/tsm.toml --only lock,design,bench,mutants,coverage`, the meco revision's bench (`-D variant=meco --only design,bench`), then the flow through detailed placement with the spare cells, and the constraint, floorplan and early sign-off checks on it |
+| `make ci` | the test command: `signoff run signoff/tsm.toml --only lock,design,bench,mutants,coverage`, the eco and meco revisions' design and bench (`-D variant=eco` and `-D variant=meco`, `--only design,bench`), then the flow through detailed placement with the spare cells, and the constraint, floorplan and early sign-off checks on it |
 | `make report` | synthesis through detailed placement, reports and layout picture |
 | `make signoff` | every stage to GDS, then `signoff run signoff/tsm.toml` and the own checks, then the same for the eco and meco revisions (`make eco-signoff`, `make meco-signoff`) |
 | `make meco-signoff` | the metal-only stages on the routed base (`make meco-stage`: four rounds of patch, route and splice), its views, `signoff run signoff/tsm.toml -D variant=meco` and the own checks on it |
