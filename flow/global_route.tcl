@@ -37,8 +37,10 @@ estimate_parasitics -global_routing
 report_corner_slack global_route_repair $summary
 
 # antennas on the global routes, diodes legalized in place
+# diodes only: in run f17 the jumpers of the first pass left the edge usage that the diode pass's
+# incremental route then took back below zero (GRT-0228, usage 65535), which stopped the stage
 set diode_cell sg13g2_antennanp
-repair_antennas $diode_cell -iterations 5 -ratio_margin 20
+repair_antennas $diode_cell -iterations 5 -ratio_margin 20 -diode_only
 check_placement -verbose -report_file_name $reports/global_route_placement.rpt
 check_antennas -report_file $reports/global_route_antennas.rpt
 global_connect
