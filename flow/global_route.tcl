@@ -33,12 +33,16 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 detailed_placement
 end_incremental_route $reports/congestion_repair.rpt
+
+# the antenna repair's own incremental route took the usage that this one left below zero in run f17
+# (GRT-0228, usage 65535 on an edge beside link 2's sram), with or without jumpers, while on the tree
+# stage's database routed afresh the repair by diodes alone ran clean; so the design is routed again
+# here, and the repair inserts diodes only
+global_route -congestion_iterations 100
 estimate_parasitics -global_routing
 report_corner_slack global_route_repair $summary
 
 # antennas on the global routes, diodes legalized in place
-# diodes only: in run f17 the jumpers of the first pass left the edge usage that the diode pass's
-# incremental route then took back below zero (GRT-0228, usage 65535), which stopped the stage
 set diode_cell sg13g2_antennanp
 repair_antennas $diode_cell -iterations 5 -ratio_margin 20 -diode_only
 check_placement -verbose -report_file_name $reports/global_route_placement.rpt
