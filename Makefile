@@ -34,11 +34,12 @@ spare_cells: $(BUILD)/3_3_spares.odb
 place: $(BUILD)/3_place.odb
 report: $(BUILD)/reports/place_summary.txt $(BUILD)/layout.png
 
-# a stage reruns when the content of its inputs changes; each hash file is rewritten only then
+# a stage reruns when the content of its inputs changes; each hash file is rewritten only then, from a
+# file of the shell's own, since the eco and meco makes check the base's hashes side by side
 define content_hash
 	@mkdir -p $(HASHES)
-	@{ sha256sum $(1); echo "$(TOOL_VERSIONS) $(2)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@{ sha256sum $(1); echo "$(TOOL_VERSIONS) $(2)"; } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$(@F): inputs changed"; fi
 endef
 
 # elapsed seconds of each stage go to logs/times.txt

@@ -89,13 +89,17 @@ proc leaf_loads {net {inverted 0}} {
   return $leaves
 }
 
-# registers that a pin reaches through combinational cells
+# registers that a pin reaches through combinational cells; a scan input is no functional load, and a hold
+# delay cell on a scan hop led run f17's first eco stage from link 1's quality to link 0's word
 proc reached_registers {iterm} {
   set found {}
   set pending [list $iterm]
   set seen {}
   while {[llength $pending]} {
     set pending [lassign $pending current]
+    if {[[$current getMTerm] getName] in {SCD SCE}} {
+      continue
+    }
     set inst [$current getInst]
     if {[dict exists $seen [$inst getName]]} {
       continue

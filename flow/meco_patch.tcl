@@ -426,29 +426,51 @@ proc register_q {names} {
 # the mask gates the captured valid bit where it enters the accept: at each load of the register whose
 # value reaches only the link's own filing registers. Link 0's valid bit is also the packet's, and
 # synthesis merged its register into the configuration block, where its other loads stay as they are.
+# Where an inverter of the valid bit also serves other logic (link 0 in run f17), its own loads take the
+# gated bit through a spare inverter.
+proc own_load {iterm link} {
+  set reached [endpoints $iterm]
+  foreach endpoint $reached {
+    lassign $endpoint name pin
+    if {![string match "u_link\\\[$link\\\].u_*" [string map {\\ {}} $name]] || $pin ni {D}} {
+      return 0
+    }
+  }
+  return [expr {[llength $reached] > 0}]
+}
+
+set valid_nets [dict create]
 set accept_loads [dict create]
+set inverted_loads [dict create]
 for {set link 0} {$link < 8} {incr link} {
   set valid [register_q [list "u_link\\\[$link\\\].u_write.captured_valid\$_DFF_PN0_" "u_config.packet_valid\$_DFF_PN0_"]]
+  dict set valid_nets $link $valid
+  dict set accept_loads $link {}
+  dict set inverted_loads $link {}
   foreach iterm [$valid getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
       continue
     }
-    set reached [endpoints $iterm]
-    set own 1
-    foreach endpoint $reached {
-      lassign $endpoint name pin
-      if {![string match "u_link\\\[$link\\\].u_*" [string map {\\ {}} $name]] || $pin ni {D}} {
-        set own 0
+    if {[own_load $iterm $link]} {
+      dict lappend accept_loads $link $iterm
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      foreach load [[output_net $inst] getITerms] {
+        if {[$load isInputSignal] && [own_load $load $link]} {
+          dict lappend inverted_loads $link $load
+        }
       }
     }
-    if {$own && [llength $reached] > 0} {
-      dict lappend accept_loads $link $iterm
-    }
   }
-  if {![dict exists $accept_loads $link]} {
+  set loads [concat [dict get $accept_loads $link] [dict get $inverted_loads $link]]
+  if {![llength $loads]} {
     error "no accept load of link $link"
   }
-  puts "link $link: valid [$valid getName], accept loads [llength [dict get $accept_loads $link]]"
+  dict set accept_points $link [center [[lindex $loads 0] getInst]]
+  puts "link $link: valid [$valid getName], accept loads [llength [dict get $accept_loads $link]],\
+    behind an inverter [llength [dict get $inverted_loads $link]]"
 }
 
 # address 8 and the packet strobe
@@ -599,7 +621,7 @@ dict for {cluster names} $free {
 set costs [dict create]
 for {set bit 0} {$bit < 8} {incr bit} {
   set taps [packet_taps $bit]
-  set accept_point [center [[lindex [dict get $accept_loads $bit] 0] getInst]]
+  set accept_point [dict get $accept_points $bit]
   foreach cluster $candidates {
     set site [dict get $sites $cluster]
     set tap_inst [lindex [nearest_tap $taps $site] 2]
@@ -684,20 +706,20 @@ for {set bit 0} {$bit < 8} {incr bit} {
 # the valid bit passes while the mask bit is 0: a nor of its inverse and the mask bit, or a mux to its
 # tied-low input, from the nearest cluster that has either; a mask bit beyond reach is driven through its
 # flop cluster's buffer
-dict for {link loads} $accept_loads {
-  set load [lindex $loads 0]
-  set valid [$load getNet]
+for {set link 0} {$link < 8} {incr link} {
+  set valid [dict get $valid_nets $link]
+  set point [dict get $accept_points $link]
   set flop [lindex $flops $link]
   set mask [[$flop findITerm Q] getNet]
-  if {[distance [center $flop] [center [$load getInst]]] > $long_reach} {
-    lassign [take_spares [center $flop] {buf} [center [$load getInst]]] cluster buffer
+  if {[distance [center $flop] $point] > $long_reach} {
+    lassign [take_spares [center $flop] {buf} $point] cluster buffer
     set remote [new_net "u_config.link_mask_remote\\\[$link\\\]"]
     connect $buffer A $mask
     connect $buffer X $remote
     use $buffer "link_mask\[$link\] to link $link"
     set mask $remote
   }
-  lassign [take_spares [center [$load getInst]] {{inv nor} {inv aoi} {mux}}] cluster first second
+  lassign [take_spares $point {{inv nor} {inv aoi} {mux}}] cluster first second
   set masked [new_net "u_link\\\[$link\\\].u_write.masked_valid"]
   if {$second eq ""} {
     connect $first A0 $valid
@@ -720,8 +742,19 @@ dict for {link loads} $accept_loads {
     use $first "accept gate of link $link"
     use $second "accept gate of link $link"
   }
-  foreach iterm $loads {
+  foreach iterm [dict get $accept_loads $link] {
     connect [$iterm getInst] [[$iterm getMTerm] getName] $masked
+  }
+  set inverted [dict get $inverted_loads $link]
+  if {[llength $inverted]} {
+    lassign [take_spares [center [[lindex $inverted 0] getInst]] {inv}] cluster inverter
+    set masked_low [new_net "u_link\\\[$link\\\].u_write.masked_valid_low"]
+    connect $inverter A $masked
+    connect $inverter Y $masked_low
+    use $inverter "accept gate of link $link"
+    foreach iterm $inverted {
+      connect [$iterm getInst] [[$iterm getMTerm] getName] $masked_low
+    }
   }
 }
 
