@@ -207,14 +207,81 @@ set_dont_use $repair_dont_use
 set setup_margin 0.05
 set hold_margin 0.05
 
+# spares held in place: the antenna repair at global route left two of them PLACED in run f17, unmoved
+set relocked 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
+    $inst setPlacementStatus LOCKED
+    incr relocked
+  }
+}
+log_summary "spares locked again: $relocked"
+
+# spare reach: a cell that the tree or a repair put more than 200 um from every spare cluster's centre moves
+# toward the nearest one, to 190 um, so that a change in metal finds spares within reach (in run f17 a delay
+# buffer of the core_clk root stood 209 um from its nearest cluster)
+proc inst_center {inst} {
+  lassign [instance_box $inst] x1 y1 x2 y2
+  return [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+}
+set cluster_points [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(c\d+)_} [$inst getName] -> cluster]} {
+    dict lappend cluster_points $cluster [inst_center $inst]
+  }
+}
+set centres {}
+dict for {cluster points} $cluster_points {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0] / [llength $points]}]
+    set y [expr {$y + [lindex $point 1] / [llength $points]}]
+  }
+  lappend centres [list $x $y]
+}
+set spare_reach 200.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set far_moves {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match spare_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [inst_center $inst] x y
+  set best ""
+  set best_distance 1e9
+  foreach centre $centres {
+    set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+    if {$distance < $best_distance} {
+      set best $centre
+      set best_distance $distance
+    }
+  }
+  if {$best_distance > $spare_reach - 2.0} {
+    set scale [expr {1.0 - 190.0 / $best_distance}]
+    set dx [expr {($x - [lindex $best 0]) * $scale}]
+    set dy [expr {($y - [lindex $best 1]) * $scale}]
+    lassign [$inst getLocation] lx ly
+    lappend far_moves [list $inst [expr {round($lx - $dx * $dbu)}] [expr {round($ly - $dy * $dbu)}]]
+    log_summary [format "spare reach: %s moved from %.1f to about 190 um of its nearest cluster" [$inst getName] $best_distance]
+  }
+}
+
 extract_state start
 report_state start
 set drivers [electrical_drivers]
 log_summary "start: drivers over a capacitance or slew limit [llength $drivers] [join $drivers]"
-for {set round 1} {$round <= 3 && [llength $drivers]} {incr round} {
+for {set round 1} {$round <= 3 && ([llength $drivers] || [llength $far_moves])} {incr round} {
   set before [net_signatures]
   global_route -start_incremental
   set changed {}
+  foreach move $far_moves {
+    lassign $move inst x y
+    $inst setLocation $x $y
+    lappend changed $inst
+  }
+  set far_moves {}
   foreach pin $drivers {
     lappend changed [mend_driver $pin $round]
   }

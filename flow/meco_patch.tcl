@@ -539,10 +539,17 @@ foreach net $address {
       set best [driver_of [output_net $inst]]
     }
   }
-  if {$best eq ""} {
-    error "no inverter of [$net getName]"
+  if {$best ne ""} {
+    lappend inverse [$best getNet]
+    continue
   }
-  lappend inverse [$best getNet]
+  # no inverter of this bit in the base (packet[28] in run f17): a spare one beside the take
+  lassign [take_spares $take_point {inv}] cluster inverter
+  set low [new_net "meco_[string map {u_config. {} \\ {} \[ _ \] {}} [$net getName]]_low"]
+  connect $inverter A $net
+  connect $inverter Y $low
+  use $inverter "inverse of [$net getName]"
+  lappend inverse $low
 }
 lassign $inverse bit28_low bit29_low bit30_low bit31_low
 lassign [take_spares $take_point {nand aoi oai inv nor buf}] cluster nand aoi oai inv nor buffer
