@@ -426,8 +426,11 @@ proc register_q {names} {
 # the mask gates the captured valid bit where it enters the accept: at each load of the register whose
 # value reaches only the link's own filing registers. Link 0's valid bit is also the packet's, and
 # synthesis merged its register into the configuration block, where its other loads stay as they are.
-# Where an inverter of the valid bit also serves other logic (link 0 in run f17), its own loads take the
-# gated bit through a spare inverter.
+# Each link gets taps {net loads inverted}: the gated copy of the net drives the loads, through a spare
+# inverter where they saw the net inverted. Where an inverter of the valid bit also serves other logic
+# (link 0 in run f17), its own loads are such inverted loads; where that inverter's net runs on TopMetal1,
+# which the change must not touch, a nor gate among them passes the valid bit and with it the mask, so the
+# gate goes on that nor's output instead.
 proc own_load {iterm link} {
   set reached [endpoints $iterm]
   foreach endpoint $reached {
@@ -439,38 +442,56 @@ proc own_load {iterm link} {
   return [expr {[llength $reached] > 0}]
 }
 
-set valid_nets [dict create]
-set accept_loads [dict create]
-set inverted_loads [dict create]
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+set accept_taps [dict create]
 for {set link 0} {$link < 8} {incr link} {
   set valid [register_q [list "u_link\\\[$link\\\].u_write.captured_valid\$_DFF_PN0_" "u_config.packet_valid\$_DFF_PN0_"]]
-  dict set valid_nets $link $valid
-  dict set accept_loads $link {}
-  dict set inverted_loads $link {}
-  foreach iterm [$valid getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+  set direct {}
+  set taps {}
+  foreach iterm [input_loads $valid] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
       continue
     }
     if {[own_load $iterm $link]} {
-      dict lappend accept_loads $link $iterm
+      lappend direct $iterm
       continue
     }
     set inst [$iterm getInst]
-    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-      foreach load [[output_net $inst] getITerms] {
-        if {[$load isInputSignal] && [own_load $load $link]} {
-          dict lappend inverted_loads $link $load
-        }
+    if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set inverse [output_net $inst]
+    set behind [lmap load [input_loads $inverse] {expr {[own_load $load $link] ? $load : [continue]}}]
+    if {![llength $behind]} {
+      continue
+    }
+    if {![on_top_metal $inverse]} {
+      lappend taps [list $valid $behind 1]
+      continue
+    }
+    foreach load $behind {
+      set gate [$load getInst]
+      set output [output_net $gate]
+      if {[string match sg13g2_nor* [[$gate getMaster] getName]] && ![on_top_metal $output]} {
+        lappend taps [list $output [input_loads $output] 0]
+      } else {
+        error "link $link: [$gate getName] behind the inverse of the valid bit, whose net runs on TopMetal1"
       }
     }
   }
-  set loads [concat [dict get $accept_loads $link] [dict get $inverted_loads $link]]
-  if {![llength $loads]} {
+  if {[llength $direct]} {
+    set taps [linsert $taps 0 [list $valid $direct 0]]
+  }
+  if {![llength $taps]} {
     error "no accept load of link $link"
   }
-  dict set accept_points $link [center [[lindex $loads 0] getInst]]
-  puts "link $link: valid [$valid getName], accept loads [llength [dict get $accept_loads $link]],\
-    behind an inverter [llength [dict get $inverted_loads $link]]"
+  dict set accept_taps $link $taps
+  dict set accept_points $link [center [[lindex [lindex $taps 0 1] 0] getInst]]
+  puts "link $link: valid [$valid getName], taps [join [lmap tap $taps {format "%s (%d loads%s)" \
+    [[lindex $tap 0] getName] [llength [lindex $tap 1]] [expr {[lindex $tap 2] ? ", inverted" : ""}]}] {, }]"
 }
 
 # address 8 and the packet strobe
@@ -714,7 +735,6 @@ for {set bit 0} {$bit < 8} {incr bit} {
 # tied-low input, from the nearest cluster that has either; a mask bit beyond reach is driven through its
 # flop cluster's buffer
 for {set link 0} {$link < 8} {incr link} {
-  set valid [dict get $valid_nets $link]
   set point [dict get $accept_points $link]
   set flop [lindex $flops $link]
   set mask [[$flop findITerm Q] getNet]
@@ -726,41 +746,45 @@ for {set link 0} {$link < 8} {incr link} {
     use $buffer "link_mask\[$link\] to link $link"
     set mask $remote
   }
-  lassign [take_spares $point {{inv nor} {inv aoi} {mux}}] cluster first second
-  set masked [new_net "u_link\\\[$link\\\].u_write.masked_valid"]
-  if {$second eq ""} {
-    connect $first A0 $valid
-    connect $first S $mask
-    connect $first X $masked
-    use $first "accept gate of link $link"
-  } else {
-    set valid_low [new_net "u_link\\\[$link\\\].u_write.valid_low"]
-    connect $first A $valid
-    connect $first Y $valid_low
-    if {[[$second getMaster] getName] eq "sg13g2_nor2_1"} {
-      connect $second A $valid_low
-      connect $second B $mask
+  set tap_count 0
+  foreach tap [dict get $accept_taps $link] {
+    lassign $tap source loads inverted
+    set suffix [expr {$tap_count ? "_$tap_count" : ""}]
+    incr tap_count
+    set here [center [[lindex $loads 0] getInst]]
+    lassign [take_spares $here {{inv nor} {inv aoi} {mux}}] cluster first second
+    set masked [new_net "u_link\\\[$link\\\].u_write.masked_valid$suffix"]
+    if {$second eq ""} {
+      connect $first A0 $source
+      connect $first S $mask
+      connect $first X $masked
+      use $first "accept gate of link $link"
     } else {
-      connect $second A1 $valid_low
-      connect $second A2 $valid_low
-      connect $second B1 $mask
+      set valid_low [new_net "u_link\\\[$link\\\].u_write.valid_low$suffix"]
+      connect $first A $source
+      connect $first Y $valid_low
+      if {[[$second getMaster] getName] eq "sg13g2_nor2_1"} {
+        connect $second A $valid_low
+        connect $second B $mask
+      } else {
+        connect $second A1 $valid_low
+        connect $second A2 $valid_low
+        connect $second B1 $mask
+      }
+      connect $second Y $masked
+      use $first "accept gate of link $link"
+      use $second "accept gate of link $link"
     }
-    connect $second Y $masked
-    use $first "accept gate of link $link"
-    use $second "accept gate of link $link"
-  }
-  foreach iterm [dict get $accept_loads $link] {
-    connect [$iterm getInst] [[$iterm getMTerm] getName] $masked
-  }
-  set inverted [dict get $inverted_loads $link]
-  if {[llength $inverted]} {
-    lassign [take_spares [center [[lindex $inverted 0] getInst]] {inv}] cluster inverter
-    set masked_low [new_net "u_link\\\[$link\\\].u_write.masked_valid_low"]
-    connect $inverter A $masked
-    connect $inverter Y $masked_low
-    use $inverter "accept gate of link $link"
-    foreach iterm $inverted {
-      connect [$iterm getInst] [[$iterm getMTerm] getName] $masked_low
+    if {$inverted} {
+      lassign [take_spares $here {inv}] cluster inverter
+      set masked_low [new_net "u_link\\\[$link\\\].u_write.masked_valid_low$suffix"]
+      connect $inverter A $masked
+      connect $inverter Y $masked_low
+      use $inverter "accept gate of link $link"
+      set masked $masked_low
+    }
+    foreach iterm $loads {
+      connect [$iterm getInst] [[$iterm getMTerm] getName] $masked
     }
   }
 }
