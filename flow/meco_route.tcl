@@ -104,6 +104,11 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $reports/meco_${round}_congestion.rpt -verbose
+
+# jumpers to a higher layer break long runs that a gate sees alone, since a diode from a spare cluster often
+# stands too far from the gate to serve it (run f17: packet[4], packet_remote[6] and a scan hop at 204 to
+# 256 against 200 after four rounds of diodes)
+repair_antennas -jumper_only
 set drc_report $reports/meco_${round}_route_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
