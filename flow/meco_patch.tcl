@@ -334,14 +334,17 @@ proc take_spares {point choices {target ""}} {
 }
 
 # earlier rounds
-# each round after the first takes the antenna and router reports of every round before it. A gate input
-# over its antenna ratio gets the diode of the nearest cluster that has one free. A held net that the router
+# each round after the first takes the antenna and router reports of every round before it, the latest
+# first. A gate input over its antenna ratio gets the diode of the nearest cluster that has one free, so a
+# gate still over its ratio after the round before chooses first: in run f17 a scan hop's flop otherwise
+# lost its cluster's diode to a gate that round 1 alone had reported, and kept one 360 um away, which did not
+# serve it. A held net that the router
 # could not keep clear of a changed net is routed again with the change, unless it is a tie net: then the
 # spares tied to it are left out, since the base's routes there leave no other way to its pins.
 set violations [dict create]
 set crowding [dict create]
 set excluded [dict create]
-for {set earlier 1} {$earlier < $round} {incr earlier} {
+for {set earlier [expr {$round - 1}]} {$earlier >= 1} {incr earlier -1} {
   set handle [open $reports/meco_${earlier}_antennas.rpt]
   set net_name ""
   set inst_name ""
