@@ -23,7 +23,7 @@ address 8 (bits 7:0, reset 0 by the core reset, kept by a resynchronization).
 While bit *i* is 1, segment words of link *i* are not taken; link 0's
 configuration packets still are (see the ``meco`` Interface page, Link
 mask). In the base and ``eco`` revisions address 8 is ignored. The ``meco``
-revision is made in metal only from release 1.3's base: every cell, fill
+revision is made in metal only from the spares of the same release's base: every cell, fill
 included, stands as in the base, and TopMetal1 and TopVia1, which carry the
 grid and straps that the chip joins, are unchanged. It is built against the
 base alone, so it does not keep late segments.
@@ -79,6 +79,16 @@ line, and its TopMetal1 and TopVia1 shapes, where the chip joins the grid
 and straps, are the base's shape for shape. Its timing views differ from
 the base's in their values, since the change reroutes about a hundred nets
 (see Implementation plan, Metal-only revision).
+
+Release 1.5 mends the empty-read count of the crossing control (an offset
+packet followed by a resynchronization in the next crossing, see Interface,
+Requests that meet) and is laid out anew in run f17, with the ``eco`` and
+``meco`` revisions made again on its routed base. It adds no port and no
+control bit. The outline, pins, pin order, LEF (but for its header line),
+grid and layers are those of release 1.4. Every timing view changes, since
+every cell moved, and so do the clock figures: the README gives run f17's
+clock insertion, port slacks and sign-off figures, and the tables on this
+page keep the runs that they name.
 
 Outline and layers
 ------------------
@@ -310,76 +320,93 @@ an ideal edge at the pin, as above):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 16 16 17 17
 
    * - Figure
      - Clock
      - release 1.2 (run f10)
      - release 1.3 (runs f14, f15)
+     - release 1.5 (run f17)
    * - pin load at slow (pF)
      - ``core_clk``
      - 0.113
      - 0.019
+     - 0.021
    * - pin load at slow (pF)
      - ``ro_clk``
      - 0.095
      - 0.010
+     - 0.011
    * - pin-net length (um)
      - ``core_clk``
      - 784
      - 22
+     - 44
    * - pin-net length (um)
      - ``ro_clk``
      - 483
+     - 17
      - 17
    * - insertion late at slow (ns)
      - ``core_clk``
      - 2.443
      - 2.505
+     - 2.458
    * - insertion early at slow (ns)
      - ``core_clk``
      - 2.210
      - 2.267
+     - 2.224
    * - insertion late at fast (ns)
      - ``core_clk``
      - 1.024
      - 1.056
+     - 1.041
    * - insertion early at fast (ns)
      - ``core_clk``
      - 0.926
      - 0.955
+     - 0.942
    * - insertion late at slow (ns)
      - ``ro_clk``
      - 1.058
      - 1.156
+     - 1.130
    * - insertion early at slow (ns)
      - ``ro_clk``
      - 0.957
      - 1.046
+     - 1.022
    * - insertion late at fast (ns)
      - ``ro_clk``
      - 0.452
      - 0.489
+     - 0.479
    * - insertion early at fast (ns)
      - ``ro_clk``
      - 0.409
      - 0.442
+     - 0.433
    * - register arrival spread at slow (ns)
      - ``core_clk``
      - 0.843
      - 0.779
+     - 0.662
    * - register arrival spread at slow (ns)
      - ``ro_clk``
      - 0.088
      - 0.141
+     - 0.157
    * - port-register skew at slow (ns)
      - worst of both
      - 0.477 (``core_clk``)
      - 0.445
+     - 0.295
    * - SRAM clock lead at slow (ns)
      - ``core_clk``
      - 0.564
      - 0.635
+     - 0.616
 
 The pin-net length is the Manhattan distance from the pin to the farthest
 load of its net. The spread is the latest less the earliest register arrival
@@ -389,7 +416,9 @@ report's for release 1.3, against sign-off's limit of 0.5 ns; on release
 1.2's layout the final report read sign-off's 0.477 ns to the picosecond.
 Release 1.3's figures are those of runs f14 and f15, its first and release
 builds, which are the same layout; sign-off's port-register skew of it is
-0.445 ns, equal to the final report's.
+0.445 ns, equal to the final report's. Release 1.5's are those of run f17,
+with sign-off's port-register skew; its ``core_clk`` pin buffer stands 44 um
+from the pin, since the tree stage stepped it clear of a locked spare cell.
 
 Port timing
 -----------
