@@ -337,3 +337,13 @@ at the slow corner in ``func`` mode. Placed runs have ideal clocks.
      - 0 (DRC), 0 (router)
      - 547,916
      - 37,055
+   * - f17
+     - 863ad80 (clean checkout, empty build folder) brought to 354496b as stages failed and were mended; release runs at dc0d44a
+     - release 1.5: GDS, views, record and release sign-off of the three revisions (``f17_release.rst``)
+     - 0.063
+     - 0
+     - 0.117 slow, 0.006 fast
+     - 0
+     - 0 (DRC), 0 (router)
+     - 554,049
+     - 37,827
