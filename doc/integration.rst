@@ -468,6 +468,16 @@ Scan
 pins through, so the tester controls the resets directly, and the SRAMs take
 no access. There are no lockup latches, because no chain mixes clocks.
 
+Neither ``scan_mode`` nor a reset pin in test mode is timed against the
+clocks: ``func`` holds ``scan_mode`` at 0, and ``shift`` bounds the reset
+pins by a 10 ns maximum delay alone. The Interface page (Scan) therefore
+lets them change only while the clock is stopped, at least 5 ns after its
+last rising edge and 20 ns before its next one. In run f17 at the slow corner
+``scan_mode`` reaches the last register's reset pin 6.96 ns after the pin,
+``core_rst_n`` 6.47 ns and ``ro_rst_n`` 5.71 ns, each with 0.61 ns of
+recovery, and the latest register clock arrives 2.73 ns after the clock
+pin's edge.
+
 Hand-off views
 --------------
 

@@ -352,13 +352,15 @@ each quality its own value as rank.
 A window, neighbour, rank-table or control packet in crossing *n* applies to
 every crossing read in crossing *n* + 1 or later, and to none read in
 crossing *n* - 1 or earlier. A crossing read in crossing *n* may see either
-value in each compare and key.
+value in each compare and key, and each bound of one compare may come from
+either value.
 
 Offset changes
 ^^^^^^^^^^^^^^
 
 An offset packet in crossing *n* whose value differs from the current offset
-is a change. The new offset *O'* is first used by the read in crossing
+is a change. The current offset is the value last written, even before a read
+has used it. The new offset *O'* is first used by the read in crossing
 *u* = *n* + 2. The reads in crossings *u* to *u* + *O'* - 1 return no
 segments, so the first crossing sent after the change is crossing *u*. No
 crossing is sent twice, and none that was filed before the change is sent
@@ -380,13 +382,14 @@ crossing 0, and its crossing is called *u*. A resynchronization
 * discards the crossings whose output is still due, so ``trk_valid`` is low
   from the second cycle after ``link_sync`` until crossing *u* + *O* + 3, and
   ``trk_data`` and ``trk_sector`` are 0 from phase 0 of crossing *u* + 3
-  until then (from the cycle after ``link_sync`` to that point their value is
-  not specified),
+  until then (from the second cycle after ``link_sync`` to that point their
+  value is not specified),
 * makes the reads in crossings *u* to *u* + *O* - 1 return no segments, and
   clears the winners.
 
 The first crossing sent after it is crossing *u*, in crossing *u* + *O* + 3.
-Words in the ``link_sync`` cycle itself belong to crossing *u*.
+Words in the ``link_sync`` cycle itself belong to crossing *u*. In the cycle
+after ``link_sync`` the outputs still follow the old count.
 
 Readout pass-through
 --------------------
@@ -398,7 +401,10 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-stage
-synchronizer of their own clock. Each resets its own domain alone.
+synchronizer of their own clock. Each resets its own domain alone. While
+``scan_mode`` is low, a domain is in reset until the second rising edge of its
+clock after its pin rose, and while it is high, exactly while its pin is low.
+A change of ``scan_mode`` switches between the two at once.
 
 .. list-table::
    :header-rows: 1
@@ -409,9 +415,10 @@ synchronizer of their own clock. Each resets its own domain alone.
      - Effect
    * - ``core_rst_n``
      - 2 ``core_clk`` cycles
-     - ``trk_valid``, ``trk_data`` and ``trk_sector`` go to 0 at once. The
-       buffer is emptied, the configuration returns to its reset values, the
-       winners are cleared and the block waits for ``link_sync``.
+     - ``trk_valid``, ``trk_data`` and ``trk_sector`` go to 0 at once and
+       stay 0 until the first ``link_sync``. The buffer is emptied, the
+       configuration returns to its reset values, the winners are cleared
+       and the block waits for ``link_sync``.
    * - ``ro_rst_n``
      - 2 ``ro_clk`` cycles
      - ``ro_out_valid`` and ``ro_out_data`` go to 0 at once.
@@ -427,16 +434,21 @@ Scan
 With ``scan_mode`` high, both reset synchronizers pass their reset pins
 straight through, and the SRAMs take no access. With ``scan_en`` high every
 register shifts, chain *k* from ``scan_in`` bit *k* to ``scan_out`` bit *k*.
-Both are 0 in functional operation. ``scan_mode`` may also be raised with
-``scan_en`` low and traffic running, with the outcome given below.
+Both are 0 in functional operation. ``scan_mode`` changes only while both
+clocks are stopped, and while it is high a reset pin changes only while its
+clock is stopped, each at least 5 ns after the clock's last rising edge and
+at least 20 ns before its next one. Between such changes the clocks may run
+with ``scan_mode`` high, ``scan_en`` low and traffic on the links, with the
+outcome given below.
 
 Scan mode in functional operation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``scan_mode`` can be raised while ``scan_en`` stays low, for example before
-and after a scan load, with traffic on the links. Every register then works
-as in functional operation. Words, packets and ``link_sync`` are taken, fill
-counts advance, and crossings are closed, read and sent as usual. Two things
+``scan_mode`` can be held high while ``scan_en`` stays low, for example
+before and after a scan load, and the clocks then run with traffic on the
+links. Every register works as in functional operation. Words, packets and
+``link_sync`` are taken, fill counts advance, and crossings are closed, read
+and sent as usual. Two things
 differ. A domain is in reset in exactly the cycles in which its reset pin is
 low, so the first input taken after a release is that of the first cycle
 with the pin high. The SRAMs take no access.

@@ -214,3 +214,26 @@ No second build of release 1.5 from a clean checkout of its final commit was
 made, so the layout's reproduction rests on make having run each stage's
 final inputs here, and on the earlier releases' reproductions at eight
 threads. The eco and meco stages' new rules ran on this base only.
+
+Scan-mode change margins
+------------------------
+
+For release 1.6's rule on when ``scan_mode`` and the reset pins may change
+(Interface, Scan), run f17's final base was timed in an OpenROAD session of
+its own at the slow corner (Liberty and SPEF of that corner alone): the reset
+pins in ``shift`` mode, and ``scan_mode`` in ``func`` mode with its case
+analysis taken out and a 100 ns maximum delay from the pin, so that the timer
+reports its paths. The script was not committed. The worst paths::
+
+   core_rst_n (in)                    2.496   (input delay 2.485)
+   u_link[4].u_read.slot1_word[18]$_DFF_PN0_/RESET_B   8.952 data arrival, library recovery 0.613
+   ro_rst_n (in)                      1.181   (input delay 1.143)
+   ro_out_data[114]$_DFF_PN0_/RESET_B                  6.854 data arrival, library recovery 0.611
+   scan_mode (in)                     0.014
+   u_link[4].u_read.slot1_word[18]$_DFF_PN0_/RESET_B   6.959 data arrival, library recovery 0.613
+
+From the pin, ``scan_mode`` reaches its last register 6.96 ns later,
+``core_rst_n`` 6.47 ns and ``ro_rst_n`` 5.71 ns, with 0.61 ns of recovery;
+the SRAM enables come earlier. The latest register clock arrives 2.73 ns after
+the clock pin's edge (own clock report). A change at least 20 ns before the
+next edge and 5 ns after the last leaves over 12 ns and 2 ns.
