@@ -237,3 +237,12 @@ From the pin, ``scan_mode`` reaches its last register 6.96 ns later,
 the SRAM enables come earlier. The latest register clock arrives 2.73 ns after
 the clock pin's edge (own clock report). A change at least 20 ns before the
 next edge and 5 ns after the last leaves over 12 ns and 2 ns.
+
+Release 1.6's release runs
+--------------------------
+
+Release 1.6 changes documents alone, so this build serves it. At its commit
+dc1684e the eco and meco trees were made again (their copies of the
+specification changed) and the three release runs ran side by side: SIGNOFF
+PASS ``tsm`` (31 checks), ``tsm-eco`` (32) and ``tsm-meco`` (32), with the
+record of ``signoff.csv`` compared.

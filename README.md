@@ -14,16 +14,19 @@ from the base's spare cells.
 
 <img src="runs/f17_routed_layout.png" width="420" alt="routed layout of run f17: SRAMs, placed cells, spare clusters in green, TopMetal1 wires and pin rows">
 
-Release 1.5 mends the empty-read count of the crossing control, which lost
-crossings or sent stale ones as valid when an offset packet was followed by a
-resynchronization in the next crossing, and lays the block out anew on the
-mended RTL. Run f17 (`runs/f17_release.rst`) built it from a clean checkout
-and an empty build folder, with the eco and meco revisions on its routed
-base.
+Release 1.6 completes the specification where it was silent (when
+`scan_mode` and the reset pins may change, and six smaller rules) on release
+1.5's layout. Release 1.5 mended the empty-read count of the crossing
+control, which lost crossings or sent stale ones as valid when an offset
+packet was followed by a resynchronization in the next crossing, and laid
+the block out anew on the mended RTL. Run f17 (`runs/f17_release.rst`) built
+that layout from a clean checkout and an empty build folder, with the eco and
+meco revisions on its routed base.
 
 **All three revisions are signed off.** The sign-off command's verdict under
 the release bars (`signoff run signoff/tsm.toml --release`, with `-D
-variant=eco` and `-D variant=meco`) is SIGNOFF PASS for the base (`tsm`,
+variant=eco` and `-D variant=meco`), at release 1.6's commit as at release
+1.5's, is SIGNOFF PASS for the base (`tsm`,
 31 checks passed, the power goal among them: 70.06 mW against at most
 70.9 mW), for the eco revision (`tsm-eco`, 32 checks passed; 198 cells
 added by the own count, against at most 200) and for the meco revision
@@ -33,6 +36,23 @@ with the committed views found equal to the ones built, and no item pending
 (there is no `signoff/pending`). The own checks pass on the three revisions.
 What sign-off noted without failing, and what was not checked, is listed
 below and in the run records.
+
+## Release 1.6
+
+Release 1.6 changes the specification alone, on release 1.5's layout, whose
+stage inputs it leaves as they are. The Interface page now states what the
+block does where it was silent: `scan_mode`, and a reset pin while
+`scan_mode` is high, change only while the clock is stopped, at least 5 ns
+after its last rising edge and 20 ns before its next one (Scan; the margins
+rest on run f17's slow-corner delays, derived in the integration notes,
+Scan); a domain's reset as `scan_mode` changes (Resets); the outputs before
+the first `link_sync` (Resets); the bounds of one compare during a packet
+(Configuration); the current offset while a change is pending (Offset
+changes); the outputs in the cycle after `link_sync` (Synchronization); and,
+in the eco revision's patch, the words of a control packet's own crossing
+(Late segments). The plan's design choice on the first crossing sent after
+an offset change now points to the Interface page. No RTL, test or layout
+changed, so the figures below are release 1.5's.
 
 ## Release 1.5
 
@@ -125,6 +145,7 @@ Weak in release 1.5:
 | 1.3 | f6a2a43, where both release runs passed (their records are committed at 50550cd); runs f14 (first build, record) and f15 (release build) | spare cells by a stated rule (58 clusters, 696 spares, 174 tie cells) with an own spare check; a buffer at each clock pin; reserved clock sinks for the spare flops; a post-route electrical stage; the eco stage buffers at the driver pin | SIGNOFF PASS `tsm` (31 checks, goal `power_mw` <= 70.9 passed at 70.29) and `tsm-eco` (32 checks, 193 cells added) under `--release` |
 | 1.4 | 4e2565a, where the three release runs passed (their records are committed at 57680cc); runs m04 (meco first build, record) and f16 (release build) | the `meco` revision: a link mask at configuration address 8, made in metal alone from 49 of release 1.3's spares on its routed base (base layers, TopMetal1 and TopVia1 unchanged), its own patches, bench cases, stages and sign-off configuration; base and `eco` unchanged | SIGNOFF PASS `tsm` (31 checks), `tsm-eco` (32 checks) and `tsm-meco` (32 checks, `frozen` with `base_layers`) under `--release` |
 | 1.5 | dc0d44a, where the three release runs passed (their records are committed at b7a743c); run f17 (first and release build) | the empty-read count loads from the offset register on a resynchronization (RTL); bench run `offset_resync` in all three revisions; CI runs the eco revision's bench; a new layout of the mended RTL, with the flow fixes that run f17 found; the eco and meco revisions made again on it (meco from 60 of its 624 spares) | SIGNOFF PASS `tsm` (31 checks, goal `power_mw` <= 70.9 passed at 70.06), `tsm-eco` (32 checks) and `tsm-meco` (32 checks) under `--release` |
+| 1.6 | dc1684e, where the three release runs passed (records and README at the commit after it); run f17's build | the specification states when `scan_mode` and the reset pins may change, a domain's reset as `scan_mode` changes, the outputs before the first `link_sync` and in the cycle after one, the bounds of one compare during a packet, the current offset while a change is pending, and the eco revision's `late_enable` for its packet's own crossing; one plan sentence corrected; no stage input changed | SIGNOFF PASS `tsm` (31 checks), `tsm-eco` (32 checks) and `tsm-meco` (32 checks) under `--release` |
 
 Each release rebuilds from its commit with `make record` (whose figures the
 release's `runs/signoff.csv` holds) and `make release`. The layouts of
